@@ -1,0 +1,199 @@
+==========================
+Shungite-SFS design review
+==========================
+
+Before any design work, the plan was reviewed against the requirements alone. The review worked
+concrete cases through the plan in ordinary operation, at the limits, under errors and mode
+changes, and against the area, timing, clock and power budgets. Each finding below has its
+failing case, the fix that the specification now carries and the test or run that covers it.
+Figures marked modelled came from small cycle models of the plan, not from the RTL.
+
+.. list-table:: Findings on the plan
+   :header-rows: 1
+   :widths: 5 35 8 27 25
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - The last row of a pair in frame f still goes out when row 0 of frame f+1 issues into the
+       freed half, so it takes the new plane order, and after a change of row length from 23,040
+       to 768 it loses 870 of its 900 beats.
+     - serious
+     - A tag per half (row index, start plane, frame parity, row length), written at the row's
+       first lane-cycle and used alone by the scheduler and the sideband. Settings are copied
+       and f steps at the first lane-cycle of a frame.
+     - ``test=settings``
+   * - R2
+     - Each word needs one write and one read of a single-port bank, so four banks of eight words
+       pass at most 16 words per cycle and a row takes 1,442 cycles instead of 960 (modelled).
+     - serious
+     - A bypass register from the staging buffer to E1 when the banks hold no older words, with
+       the same latency.
+     - ``test=workload`` (DMA keeping pace), ``test=dma_ahead`` (bank path), assertion
+       ``latency`` on both paths
+   * - R3
+     - Output and input overlap only during the second row of a pair, so a sink that accepts 40%
+       of cycles gives about 2,850 cycles per row (modelled), over the line time.
+     - serious
+     - The sink must accept at least one beat in two cycles on average, stated in the
+       integration notes. The workload runs such a sink and prints ``row_cycles``.
+     - ``test=workload``
+   * - R4
+     - A disabled block holds ``s_pix_tready`` low, so an enable shadowed until the next
+       frame-start beat can never be set again.
+     - serious
+     - The enable is live and gates acceptance and issue at once.
+     - ``test=enable``
+   * - R5
+     - A frame start after an odd number of rows leaves row 2k waiting for row 2k+1 in one half,
+       row 0 of the next frame fills the other, and row 1 never finds a half, so
+       ``s_pix_tready`` stays low until a reset.
+     - serious
+     - A frame start that finds a lone row sends it alone and sets a sticky error. Rows per frame
+       are even.
+     - ``test=framing``
+   * - R6
+     - From a random start state, a packer register behind a closed clock gate sees no clock
+       during reset, keeps its power-up value and packs every later row wrongly.
+     - serious
+     - Every clock gate opens while its domain is in reset, and the minimum reset length counts
+       the gate's latch.
+     - ``test=reset_core``, ``test=reset_reg``, ``test=reset_both``, each at the minimum length
+       from a random start
+   * - R7
+     - With a two-stage synchronizer and registered outputs, ``s_pix_tready``, ``m_pln_tvalid``,
+       ``s_axil_bvalid`` and the other handshake outputs stay high for up to three edges after
+       the reset pin falls, while AXI requires valid low during reset.
+     - serious
+     - Each reset asserts at once through two flip-flops with asynchronous clear, and the
+       handshake outputs pass one AND gate with that reset.
+     - ``test=reset_core``, ``test=reset_reg``, ``test=reset_both``, with the reset asserted in
+       each cycle of a transfer between the clocks
+   * - R8
+     - At 24 lanes a 29-row slice is 7.9 um, E2 holds 32 bits and E3 about 57, so no stage fits
+       one column, and the odd row count makes every other slice a mirror image.
+     - serious
+     - Slices of 28 rows (7.56 um), with stages folded into sub-columns, bit i in sub-column
+       i div 28 and row i mod 28.
+     - ``scripts/check_floorplan``, registers on site after routing by ``scripts/check_slices``
+       (not written yet)
+   * - R9
+     - The tree builder can put one lane's E2 and E3 columns on one leaf buffer and the next
+       lane's on two leaves 25 ps apart, a spread within the 60 ps skew limit that breaks the
+       20 ps agreement of the lanes.
+     - serious
+     - Scripted leaf buffers at the same place in every slice on one balanced spine, and a check
+       that the E3 minus E2 arrival agrees across lanes within 5 ps.
+     - ``scripts/check_clocks`` (not written yet), lane slack spread by
+       ``scripts/check_slices`` (not written yet)
+   * - R10
+     - Because the scan flip-flop has only QN, stitching by location adds about 3 fF to a
+       multiplier input register in some lanes and not in others, about 18 ps at SS in LVT.
+     - serious
+     - One fixed stitch order in every slice, with every hop between columns or slices leaving
+       from a register off the multiplier path.
+     - Chains by ``scripts/check_floorplan``, lane slack spread after stitching and routing by
+       ``scripts/check_slices`` (not written yet)
+   * - R11
+     - Sign-off holds port-path registers within 37 ps (5% of the period) or 30 ps of the mean
+       arrival, and a 0 to 55 ps spread that meets the skew limit puts the west input and east
+       output registers, farthest from the root, about 35 ps out.
+     - serious
+     - A check at the clock tree stage of a 20 ps window for port registers at SS and FF.
+     - ``scripts/check_clocks`` (not written yet), the clocks check of the sign-off run
+   * - R12
+     - The next row issues while the last five lane-cycles of a row are in E1 to E5, so a
+       threshold switched once per row dithers 120 subpixels per row with the wrong Bayer row,
+       and an unregistered threshold path reaches the lanes with 60 to 85 ps of spread.
+     - serious
+     - A 6-bit threshold register in each slice, loaded when a row-start flag beside the valid
+       bit reaches E5.
+     - ``test=workload`` and ``test=random`` (two seeds) against the model, lane slack spread by
+       ``scripts/check_slices`` (not written yet)
+   * - R13
+     - Two geometry registers can be half-written when a frame starts.
+     - minor
+     - One frame-settings register, FRAME.
+     - ``test=settings``
+   * - R14
+     - A toggle crossing invents an event when one domain alone is reset, and a sticky bit in
+       the core loses a set to a two-cycle clear.
+     - minor
+     - Events held for two core cycles, every sticky bit in ``clk_reg``, and a set wins over a
+       clear.
+     - ``test=reset_core`` and ``test=reset_reg`` with an event pending, ``test=registers`` for
+       a set in the cycle of a clear
+   * - R15
+     - A row length of 0 or above 32,256, and the plane-write outputs after reset, were
+       undefined.
+     - minor
+     - Legal ranges, an illegal FRAME write that changes nothing and sets ``setting_error``,
+       and plane-write outputs zeroed by a core reset.
+     - ``test=registers``, ``test=reset_core``
+   * - R16
+     - A ten-way output merge in the east strip would use about 84% of the M6 tracks over the
+       last macro columns.
+     - minor
+     - Each channel merges its own planes, so only 512 read bits cross macro columns.
+     - Global-route congestion map (not run yet)
+   * - R17
+     - ``clk_reg`` balanced to ``clk_core`` at one corner drifts about 23 ps at the other
+       (estimate).
+     - minor
+     - Both clocks balanced and checked at SS and FF.
+     - ``scripts/check_clocks`` at SS and FF (not written yet)
+
+The refinements that followed (the reset synchronizer, the framing rules, the enable and the
+lane count) changed the architecture and had a second review of the same kind.
+
+.. list-table:: Findings on the refinements
+   :header-rows: 1
+   :widths: 5 30 8 22 15 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Resolution
+     - Covered by
+   * - S1
+     - The synchronizer's output asserts between clock edges, so taken as a synchronous reset it
+       meets setup at some registers and misses it at others, and the core can copy half-reset
+       settings.
+     - serious
+     - Two plain flip-flops after each synchronizer, so every register enters and leaves reset
+       at one edge.
+     - Fixed in the design.
+     - ``test=reset_core``, ``test=reset_reg``, ``test=reset_both``
+   * - S2
+     - Nothing realigned the two streams after a core reset or a framing error, so every later
+       row could meet the wrong calibration words.
+     - serious
+     - Out-of-frame discard of each stream up to its next frame start, with the next frame
+       starting when both streams are there.
+     - Fixed in the design.
+     - ``test=framing``, ``test=reset_core``
+   * - S3
+     - Clearing the enable stopped issue while accepted data were to drain, so the beats waiting
+       in the gearbox and the staging buffer had no defined outcome.
+     - minor
+     - Only issued lane-cycles drain, and accepted beats are kept until the enable is set again.
+     - Resolved in the specification, with no change to the hardware.
+     - ``test=enable``
+   * - S4
+     - At 16 lanes with a sink that accepts one beat in two cycles, a pair takes 5,040 cycles,
+       2,520 per row, over the goal of 2,500.
+     - serious
+     - ``LANES`` fixed at 24.
+     - Parameter fixed.
+     - ``test=workload``
+   * - S5
+     - When the register reset asserts between edges, ``s_axil_rvalid`` falls at once but
+       ``s_axil_rdata`` keeps a nonzero value until the synchronous reset clears it.
+     - minor
+     - ``s_axil_rdata`` AND-gated with the synchronized reset.
+     - Fixed in the design.
+     - ``test=reset_reg``

@@ -1,0 +1,927 @@
+==========================
+Shungite-SFS specification
+==========================
+
+Design
+======
+
+Shungite-SFS (top module ``sfs``) corrects the nonuniformity of every subpixel of a
+7,680 x 4,320 micro-LED panel at 120 Hz and sends each row to the panel as ten bit planes.
+Linear 16-bit subpixel codes arrive from the video pipeline on a 512-bit AXI4-Stream, 32 codes
+per beat. Calibration words arrive from the calibration DMA on a second 512-bit AXI4-Stream,
+one word per subpixel and in the same order. A datapath of ``LANES`` identical correction lanes
+applies each word's gain and offset to its code, adds an ordered dither threshold and truncates
+the result to 10 bits. A plane buffer collects each row as ten bit planes, and a row scheduler
+sends the planes out as 256-bit plane writes. Registers sit behind AXI4-Lite.
+
+The block is one flat ASAP7 block with two clocks, fourteen SRAMs and about 80,000 synthesized
+cells (an estimate until the first synthesis). ``LANES`` is 24. A row of 23,040 subpixels
+(7,680 pixels of three subpixels) then takes 960 lane-cycles against a line time of roughly
+2,500 cycles of ``clk_core``.
+
+The ports, the register map and everything seen at the ports are specified in the interface
+specification. This document gives the function behind them and the physical plan.
+
+Data flow
+---------
+
+Data flows from west to east, in the same order as the floorplan.
+
+.. code-block:: text
+
+   s_pix_*  --> port registers --> pixel gearbox --> code delay ---------------+
+                                                                               |
+   s_coef_* --> port registers --> staging buffer --> 4 bank SRAMs --> read register (E1)
+                                        |                                  ^   |
+                                        +-------> bypass register ---------+   |
+                                                                               v
+                          lane array (24 slices, E2 to E6) <-------------------+
+                                        |
+                                        v
+                    10 packers --> 10 plane SRAMs --> row scheduler --> m_pln_*
+
+   s_axil_* --> register file (clk_reg) --> enable and frame settings to the issue unit
+
+The issue unit in the front end decides, lane-cycle by lane-cycle, when codes and words enter
+the lanes. From the SRAM read onward nothing stalls, and bubbles flow through with a valid bit.
+
+Units
+-----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 10 68
+
+   * - Module
+     - Clock
+     - Function
+   * - ``sfs``
+     - both
+     - Top level with the reset synchronizers, the event hold and the latency assertions.
+   * - ``sfs_reset_sync``
+     - own
+     - Reset synchronizer of one domain.
+   * - ``sfs_event_hold``
+     - core
+     - Holds each error event for two core cycles for the status bits.
+   * - ``sfs_regs``
+     - reg
+     - AXI4-Lite slave, CTRL, FRAME and STATUS, and the counter readback.
+   * - ``sfs_frontend``
+     - core
+     - Front end with the gearbox, the coefficient FIFO, the issue unit and the code delay.
+       Registers the E1 bus.
+   * - ``sfs_pix_gearbox``
+     - core
+     - Turns 32-code beats into 24-code lane-cycles.
+   * - ``sfs_coef_fifo``
+     - core
+     - Coefficient FIFO with four banks, staging buffer, bypass register and framing queue.
+   * - ``sfs_issue``
+     - core
+     - Issue, framing checks, fill, tags, frame count and the settings copy.
+   * - ``sfs_lane_array``
+     - core
+     - Threshold unit, 24 lanes and the flag pipeline E2 to E6. Registers the E6 bus.
+   * - ``sfs_threshold``
+     - core
+     - Eight dither thresholds per row.
+   * - ``sfs_lane``
+     - core
+     - One correction lane, stages E2 to E6, with its slice's threshold register.
+   * - ``sfs_backend``
+     - core
+     - Back end with the packers, the plane macros and their read registers, the scheduler and
+       the output registers.
+   * - ``sfs_packer``
+     - core
+     - Gathers one plane's bits into 256-bit words.
+   * - ``sfs_scheduler``
+     - core
+     - Half states, tags, pairing, plane rotation, reads with retry, output FIFO and merge.
+   * - ``sfs_sram_256x128``, ``sfs_sram_256x256``
+     - core
+     - Wrappers of the kit macros ``fakeram_256x128`` and ``fakeram7_256x256``.
+   * - ``sfs_clock_gate``
+     - own
+     - Wrapper of the kit's clock gate, with its test enable on ``scan_en``.
+
+Lane arithmetic
+===============
+
+One lane-cycle takes 24 codes and the 24 calibration words of the same subpixels. Lane ``l``
+takes code and word ``l`` of the lane-cycle. A calibration word holds a 10-bit unsigned gain
+``g`` in bits 15:6, whose value is g/512, and a 6-bit signed offset ``o`` in bits 5:0, in steps
+of 16 codes. Each lane computes exactly the steps below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 46 40
+
+   * - Step
+     - Operation
+     - Width
+   * - gain
+     - p = code x g
+     - 26 bits
+   * - round
+     - r = (p + 256) >> 9, half up
+     - 17 bits
+   * - offset
+     - s = r + 16 x o
+     - 18 bits, signed
+   * - clamp
+     - c = s clamped to 0 .. 65,535
+     - 16 bits
+   * - dither
+     - d = c + t
+     - 17 bits
+   * - truncate
+     - q = min(d >> 6, 1,023)
+     - 10 bits
+
+The threshold is t = B8[(row + f) mod 8][(col + (f >> 3)) mod 8] when ``dither_enable`` is set,
+and 0 otherwise. Here row is the row index within the frame, col is the subpixel index within
+the row, and f is the frame count (section `Frame count, rotation and dither`_). B8 is the
+standard 8x8 Bayer matrix, listed by rows below.
+
+.. code-block:: text
+
+    0 32  8 40  2 34 10 42
+   48 16 56 24 50 18 58 26
+   12 44  4 36 14 46  6 38
+   60 28 52 20 62 30 54 22
+    3 35 11 43  1 33  9 41
+   51 19 59 27 49 17 57 25
+   15 47  7 39 13 45  5 37
+   63 31 55 23 61 29 53 21
+
+Because 24 is a multiple of 8, lane ``l`` always sees column phase ``l mod 8``. One shared unit
+therefore computes eight thresholds per row, and lane ``l`` takes threshold
+(l + ((f >> 3) mod 8)) mod 8 of that row.
+
+Worked example
+--------------
+
+Take subpixel column 37 of row 5 in the first frame after a core reset (f = 0), with the code
+30,000 and the calibration word 0x823D (gain 520, offset bits 0x3D, which is -3). Column 37 lies
+in beat 1 of the row as code 5 (bits 95:80) and in lane-cycle 1 as lane 13. Lane-cycle 1 reads
+coefficient groups 3, 4 and 5, and the word lies in group 4, which is word 1 of bank 0 when
+the row is the first of the stream.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 50 30
+
+   * - Step
+     - Computation
+     - Result
+   * - gain
+     - 30,000 x 520
+     - p = 15,600,000
+   * - round
+     - (15,600,000 + 256) >> 9
+     - r = 30,469
+   * - offset
+     - 30,469 + 16 x (-3)
+     - s = 30,421
+   * - clamp
+     - within range
+     - c = 30,421
+   * - threshold
+     - B8[5][5]
+     - t = 17
+   * - dither
+     - 30,421 + 17
+     - d = 30,438
+   * - truncate
+     - 30,438 >> 6
+     - q = 475 (0b01_1101_1011)
+
+Bit 37 of ``m_pln_tdata`` in beat 0 of each plane burst of row 5 then carries one bit of q. Planes
+0, 1, 3, 4, 6, 7 and 8 carry 1, and planes 2, 5 and 9 carry 0.
+
+The limits of the range behave as follows.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 10 8 14 10 10 32
+
+   * - Code
+     - Gain
+     - Offset
+     - Row, col, f
+     - c
+     - t
+     - q
+   * - 64,000
+     - 700
+     - 10
+     - 0, 0, 0
+     - 65,535
+     - 0
+     - 1,023 (clamped high)
+   * - 100
+     - 300
+     - -20
+     - 1, 2, 9
+     - 0
+     - 36
+     - 0 (clamped low)
+   * - 65,535
+     - 1,023
+     - 31
+     - 7, 7, 63
+     - 65,535
+     - 5
+     - 1,023 (d >> 6 = 1,024 saturates)
+
+Pipeline and latency
+====================
+
+Cycle numbers count from the clock edge at which the coefficient SRAMs read (E0). Each stage
+below is the register that the named edge loads.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 22 68
+
+   * - Edge
+     - Stage
+     - Registers
+   * - E0
+     - FIFO read
+     - The three banks that hold the lane-cycle's 24 words read, or the bypass register loads
+       three groups from the staging buffer.
+   * - E1
+     - read register
+     - Beside the FIFO macros. Takes bank data or the bypass register, with the delayed codes
+       and the lane-cycle's flags (the E1 bus).
+   * - E2
+     - lane input
+     - Code and word of each lane, placed in its slice. A fill lane-cycle enters as code 0 and
+       word 0.
+   * - E3
+     - multiply 1
+     - Partial products reduced to carry-save form, with the rounding constant.
+   * - E4
+     - multiply 2
+     - Carry-propagate add and rounding.
+   * - E5
+     - offset
+     - Offset add and clamp. The slice's threshold register loads here with the row-start flag.
+   * - E6
+     - dither
+     - Threshold add, truncate and saturate.
+
+The dithered code is registered at E6, six cycles after the read, against the limit of seven
+cycles. The spare cycle is kept for a distribution register between E1 and E2
+if placed timing needs one, since the E1 to E2 paths fan out into all 24 slices. The pixel
+gearbox delays the codes by the same two cycles, so each code meets its word at E2.
+
+A row-start flag, carried beside the valid bit, loads each slice's 6-bit threshold register
+at E5. The last lane-cycles of one row and the first of the next are then dithered with their
+own rows, although they are in the pipeline together.
+
+The RTL holds the latency with assertions in ``sfs``, one for the bank path and one for the
+bypass path. Every E0 read is followed by ``e6_valid`` exactly six edges later, and every
+``e6_valid`` comes from such a read or from a fill lane-cycle. Their failure messages contain
+``latency``.
+
+Memories
+========
+
+Coefficient FIFO
+----------------
+
+The coefficient FIFO has four independently addressed banks of one ``fakeram_256x128`` each. A
+bank word holds one group of eight calibration words. Group k of the stream goes to bank
+k mod 4 at word (k div 4) mod 256, so a 512-bit beat fills the same word of all four banks. A
+lane-cycle reads three groups from three banks in rotation, and no word waits in a gearbox.
+The banks hold 8,192 words (256 beats).
+
+Incoming beats wait in a two-beat staging buffer. Each bank takes its quarter of a beat in any
+cycle in which it is not read, and a beat leaves the staging buffer when all four quarters are
+written. Reads and writes share each single-port bank, so words that pass through the banks
+flow at 16 words per cycle at most, below the 24 that a lane-cycle needs.
+
+When the banks hold no older words, groups go from the staging buffer through the bypass
+register to E1. The bypass register stands in for the macro's read stage, so the latency stays
+the same. A row then takes 960 cycles whenever the DMA keeps pace. Words go through the banks
+only when the DMA runs ahead.
+
+A bank word carries no ``tuser`` or ``tlast``. A short framing queue therefore keeps the group
+index of each coefficient frame start and row end, and the issue unit compares it with the
+pixel framing. ``s_coef_tready`` falls when the staging buffer or the framing queue has no room
+for another beat.
+
+A bank read and a bank write in one cycle cannot both go ahead. The read goes ahead and the
+write waits in the staging buffer.
+
+Plane buffer
+------------
+
+The plane buffer holds ten ``fakeram7_256x256``, one per plane. Each macro holds two halves,
+words 0 to 127 (half 0) and words 128 to 255 (half 1), which form the ping-pong pair. A row of
+L subpixels fills L/256 words of one half in every plane macro, which is 90 words at 23,040.
+
+The lane outputs turn from lane order into plane order at the packers. Each plane has a packer
+that gathers 24 bits per lane-cycle into 256-bit words at bit offsets that are multiples of 8.
+Each packer writes a word about once every 10.7 lane-cycles.
+
+A packer write and a scheduler read of one plane macro in one cycle cannot both go ahead. The
+write goes ahead and the read is retried in the next cycle, so the packers never stall and the
+output loses one beat to each such collision.
+
+Macro models
+------------
+
+The kit's behavioral models of these macros OR a write into the old word, read the old word
+during a write and give X when ``ce_in`` is low. The testbench and the project's own
+simulations therefore use the project's models (plain write, the old word on a read, ``rd_out``
+held while ``ce_in`` is low). No path uses read data from a cycle without a read. Every
+consumer of ``rd_out`` registers it only in the cycle after a read, in a register right beside
+the macro.
+
+Issue unit
+==========
+
+The issue unit starts a lane-cycle when all of the following hold.
+
+* The core's copy of ``enable`` is set.
+* The pixel gearbox holds 24 codes.
+* The coefficient FIFO or its staging buffer holds 24 words.
+* At a row start, a plane-buffer half is free. The row takes half 0 if both are free.
+
+When the core's copy of the enable is clear, the issue unit neither issues, fills nor
+discards, and both input ports stop accepting at once. Beats already accepted but not issued
+are kept and resume when the enable is set again. Only lane-cycles that have issued drain
+through the pipeline.
+
+Frames and rows
+---------------
+
+A beat carries 32 codes or 32 words, which are four groups of eight. A lane-cycle takes three
+groups. L is the row length of the current frame's settings, R its rows per frame, and a row
+holds C = L/24 lane-cycles and L/32 beats. A frame start is a beat with ``tuser`` on its own
+stream. Rows are always delimited by count, never by ``tlast``.
+
+The issue unit is in one of two states, out of frame or in frame. It is out of frame after a
+core reset and after every frame error.
+
+Out of frame, each stream independently discards data from its current position up to, and not
+including, its next frame-start beat. Discarded data are never processed or checked. When both
+heads are at a frame-start beat, the next frame starts. FRAME is copied, the frame count steps,
+the row index becomes 0, and the first lane-cycle issues under the conditions above. The
+state becomes in frame.
+
+In frame, at the start of row r (before its lane-cycle 0 issues), the issue unit looks at the
+head beat of each stream. The table gives the outcome.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 16 16 28 28
+
+   * - Row
+     - Pixel head
+     - Coefficient head
+     - Status bits set
+     - Outcome
+   * - r = R
+     - frame start
+     - frame start
+     - none
+     - The next frame starts.
+   * - r = R
+     - frame start
+     - other
+     - ``coef_frame_error``
+     - Out of frame.
+   * - r = R
+     - other
+     - frame start
+     - ``pixel_frame_error``, ``coef_frame_error``
+     - Out of frame.
+   * - r = R
+     - other
+     - other
+     - ``pixel_frame_error``
+     - Out of frame (a late frame start).
+   * - 0 < r < R
+     - frame start
+     - frame start
+     - ``pixel_frame_error``
+     - The frame ends and the next frame starts at once (an early frame start).
+   * - 0 < r < R
+     - frame start
+     - other
+     - ``pixel_frame_error``, ``coef_frame_error``
+     - The frame ends, out of frame.
+   * - 0 < r < R
+     - other
+     - frame start
+     - ``coef_frame_error``
+     - The frame ends, out of frame.
+   * - 0 < r < R
+     - other
+     - other
+     - none
+     - Row r starts in a free half, and its tag is written.
+
+Framing errors
+--------------
+
+A frame start can also arrive in the middle of a row. In lane-cycles 1 to C-1 of a row, the
+issue unit checks whether any of the three pixel groups or the three coefficient groups of the
+head lane-cycle begins a frame-start beat. If one does, it sets ``pixel_frame_error`` for the
+pixel stream and ``coef_frame_error`` for the coefficient stream (both when both streams have
+one). The rest of the row, from that lane-cycle c to C-1, is completed with fill lane-cycles.
+A fill lane-cycle takes no input from either stream, enters E2 as code 0 and word 0, and gives
+the code 0 in every lane. The frame then ends and the issue unit goes out of frame. Each stream
+then discards up to its next frame start. A stream whose head is already at a frame-start beat
+discards nothing, so the early frame start is kept.
+
+Row ends are checked without resynchronising. A pixel beat with ``tlast`` that is not the last
+beat of a row, or the last beat of a row without ``tlast``, sets ``pixel_tlast_error``. The
+same faults on the coefficient stream set ``coef_frame_error``. Only beats that issue are
+checked, never discarded data or fill lane-cycles.
+
+When a frame ends early (an early frame start, an error at r = R, or a frame start in the
+middle of a row) after an odd number of rows have started, the last row is a lone row. It is
+sent alone, and the row order within a pair does not apply to it. A frame that ends normally
+has an even number of rows, because R is even. A lone row is marked for the scheduler by
+``lone_write``, which may arrive while the row is still filling. The plane buffer therefore
+never holds two unpaired rows.
+
+Frame count, rotation and dither
+--------------------------------
+
+The frame count f counts the frames started since the core reset, from 0, so the first frame
+after a reset has f = 0. FRAME_COUNT reads f + 1 once the frame has started and 0 before the
+first frame. Every frame that starts steps f, including frames that end early.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 74
+
+   * - Setting
+     - Effect
+   * - ``plane_rotate``
+     - The plane bursts of each row start at plane s = f mod 10, else at plane 0.
+   * - ``pair_rotate``
+     - Row 2k+1 goes out first when f is odd, else row 2k goes out first.
+   * - ``dither_enable``
+     - The threshold t of section `Lane arithmetic`_ is added, else t = 0.
+
+The settings and f that apply to a row are those of the frame in which the row's first
+lane-cycle issued. They travel with the row in its tag.
+
+Row scheduler
+=============
+
+The issue unit writes a tag for a half when a row's first lane-cycle issues. The tag holds the
+row index, the start plane s, the pair order, the frame parity and the row length in words
+(L/256). The scheduler and the sideband use only the tag, because the last row of a frame is
+still being sent when the next frame's first row issues.
+
+Each half passes through the states free, filling, full and sending. It becomes filling when
+its tag is written, full when the packers write its last word, and free again as soon as the
+last beat of its tenth plane burst is accepted (``m_pln_tvalid`` and ``m_pln_tready`` high).
+
+The scheduler sends a pair when rows 2k and 2k+1 of one frame are both full, which it tells from
+the tags' row indices and frame parity. It sends the pair in the tag's pair order, one row
+completely (ten plane bursts) and then the other. A full row that is marked lone is sent alone.
+Each row goes out as ten plane bursts in the order s, s+1 and so on to s+9, modulo 10. A burst
+has L/256 beats, and beat b of the burst for plane p holds bit p of the codes of columns 256b to
+256b+255, column 256b in bit 0. ``m_pln_tlast`` marks the last beat of every burst, and
+``m_pln_row`` and ``m_pln_plane`` give the row index and p.
+
+The read path has a read register beside each plane macro and one merged read register in
+each channel. An output FIFO with credits feeds the output registers, so the scheduler reads
+only when the FIFO has room.
+
+Throughput
+----------
+
+A row of L = 23,040 subpixels fills in 960 lane-cycles and leaves as 900 beats (ten planes of
+90). Only one half is free while the other holds the first row of a pair, so the input waits
+while that row goes out. Output and input overlap only while the second row of a pair goes out.
+One pair then passes through three phases.
+
+1. The first row of the pair goes out and the input waits.
+2. The second row goes out while the first row of the next pair fills the freed half.
+3. The second row of the next pair fills the other half, with no output.
+
+With an always-ready sink, phase 1 takes 900 cycles. In phase 2 each packer writes its macro
+90 times during the 960 cycles of the fill, and each write to the macro being read costs one
+beat, so the 900 beats take about 990 cycles. Phase 3 takes 960 cycles. A pair takes 2,850
+cycles, and the three hand-offs through the pipeline, the packers and the read path add a few
+tens of cycles, which gives about 1,440 cycles per row.
+
+With a sink that accepts one beat in two cycles, phases 1 and 2 take 1,800 cycles each. The
+scheduler then needs a read only every second cycle, so a retried read costs nothing while the
+output FIFO holds beats. Phase 3 takes 960 cycles, so a pair takes 4,560 cycles and a row about
+2,290 with the hand-offs. This is below the goal of 2,500 cycles per row, which sits under the
+line time.
+
+At 16 lanes a row needs 1,440 lane-cycles to fill, and phase 3 grows by 480 cycles. With the
+same sink a pair takes 1,800 + 1,800 + 1,440 = 5,040 cycles, or 2,520 per row before the
+hand-offs, which misses the goal. ``LANES`` is therefore fixed at 24. The parameter accepts
+only 16 and 24, the multiples of 8 in the range of 12 to 28 lanes that the requirements allow.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 8 12 12 12 14 16
+
+   * - Sink
+     - Lanes
+     - Phase 1
+     - Phase 2
+     - Phase 3
+     - Per pair
+     - Per row
+   * - always ready
+     - 24
+     - 900
+     - about 990
+     - 960
+     - 2,850
+     - about 1,440
+   * - one beat in two cycles
+     - 24
+     - 1,800
+     - 1,800
+     - 960
+     - 4,560
+     - about 2,290
+   * - one beat in two cycles
+     - 16
+     - 1,800
+     - 1,800
+     - 1,440
+     - 5,040
+     - over 2,520
+
+The figures per pair leave out the hand-off latencies. The workload run of the testbench uses
+a sink that accepts one beat in two cycles, prints the steady-state cycles per row as
+``FIGURE row_cycles N`` and is held to the goal as ``bench_row_cycles``. The integration
+notes state what the sink and the video source must provide.
+
+Settings and enable
+===================
+
+The enable (CTRL) is live. The core registers it once in ``clk_core`` before use and acts on it
+within two core cycles, as described in section `Issue unit`_. The frame settings (row length,
+rows per frame, ``dither_enable``, ``plane_rotate`` and ``pair_rotate``) sit in one register,
+FRAME, so they are never half-written. The core registers FRAME once in ``clk_core`` and copies
+it, and f steps, when the first lane-cycle of a frame issues. The register map and the rules
+for writes outside the legal ranges are in the interface specification, section Registers.
+
+A row length is legal when it is a multiple of 768 subpixels from 768 to 32,256. That is a whole
+number of beats, lane-cycles and plane words at 16 or 24 lanes, and 126 words at most fit a
+half. The rows per frame must be even and not 0.
+
+Clocks and resets
+=================
+
+Clocks
+------
+
+``clk_core`` runs at 1.35 GHz (740.7 ps). ``clk_reg`` runs at 675 MHz (1,481.5 ps), is divided
+outside the block and is edge-aligned with ``clk_core``, so it rises on every second rising edge
+of ``clk_core``. The two clocks are timed as synchronous, with no clock groups and no
+synchronizers between them. Paths between the domains get one core period.
+
+Levels from ``clk_reg`` to ``clk_core`` (the enable and FRAME) are registered once in
+``clk_core``, so the core sees a change within two core cycles. Events from ``clk_core`` to
+``clk_reg`` (the error pulses) are held for two core cycles by a hold register in the core,
+which the core reset clears, and are sampled by the sticky status bits in ``clk_reg``. Every
+sticky bit lives in ``clk_reg``. A reset of either domain alone can therefore lose an event that
+is being held, but never invents one.
+
+Reset synchronizer
+------------------
+
+Each reset pin (``rst_core_n``, ``rst_reg_n``, active low) is asynchronous and goes to its own
+``sfs_reset_sync``. Two flip-flops with asynchronous clear give ``reset_n_async``, which
+asserts at once and releases two edges after the pin rises. Two plain scan flip-flops without
+asynchronous reset then delay it into ``reset`` (active high). ``reset`` asserts two edges
+after the pin falls and releases two edges after ``reset_n_async`` rises. All logic of the
+domain uses ``reset`` synchronously, because the kit's scan flip-flops have no asynchronous
+reset. Every clock gate opens while ``reset`` is high, so gated registers see the reset too.
+
+``reset_n_async`` falls between clock edges. If the domain's logic took it directly as a
+synchronous reset, some registers would meet its setup time at the next edge and others would
+miss it, and the core could copy a FRAME that is half reset. The two plain flip-flops make
+``reset`` a register output that changes only at a clock edge and is timed to every register,
+so every register of the domain enters and leaves reset at one edge. The first plain
+flip-flop samples an asynchronous assertion and the second gives it a full cycle to settle.
+
+``reset_n_async`` is used only to AND-gate the handshake outputs and ``s_axil_rdata``, so that
+they fall at once when the pin falls. Every handshake inside the block is computed from the
+gated ready and valid, so no transfer is taken while the domain is in reset. The four
+asynchronous-clear flip-flops are the only flip-flops outside the scan chains.
+
+Minimum reset length
+--------------------
+
+Each reset pin must stay low for at least four cycles of its own clock, which is 2,963 ps for
+``rst_core_n`` and 5,926 ps for ``rst_reg_n``. Its clock must run meanwhile. The four edges
+after the pin falls do the following.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 82
+
+   * - Edge
+     - Action
+   * - 1 and 2
+     - The two plain stages carry the assertion into ``reset``.
+   * - 3
+     - The clock gates' latches pass the open enable.
+   * - 4
+     - Every register, gated or not, takes its reset value.
+
+Every register of the domain has a synchronous reset, so one edge clears the deepest pipeline
+as well. After the pin rises, ``reset_n_async`` rises after two edges and ``reset`` falls after
+two more, so the ready and valid outputs of the domain stay low for at least five of its edges.
+The timing seen at the ports is given in the interface specification, section Resets.
+
+Reset of one domain
+-------------------
+
+A core reset alone empties the pipeline, the gearbox, the coefficient FIFO, the plane buffer
+and the scheduler. It zeroes the plane-write outputs, resets the frame count and the row count,
+and puts the issue unit out of frame, so both streams realign at their next frame starts. The
+registers in ``clk_reg`` keep their values.
+
+A register reset alone returns every register to its reset value. The enable becomes 0, so
+the input ports stop accepting and issue stops, and the status bits are cleared. The core keeps
+the settings that its current frame copied, and the scheduler goes on sending the rows that are
+ready.
+
+Both resets may assert and release in any order.
+
+Scan
+====
+
+Every flip-flop except the four asynchronous-clear stages of the reset synchronizers is a scan
+flip-flop, stitched into 16 chains whose lengths differ by at most one. Shift runs at 200 MHz on
+both clock ports with ``scan_en`` high, and the tester holds both resets inactive during shift.
+The clock gates are the kit's ICG behind ``sfs_clock_gate``, with their test enable on
+``scan_en``. A lockup latch sits wherever a chain passes from one clock to the other. The scan
+ports are in the RTL with ``scan_out`` tied low, and the layout flow swaps the flip-flops and
+stitches the chains after placement.
+
+The kit's scan flip-flop has only a QN output, which also drives the function, so a scan hop
+loads the register that it leaves. The lane array is therefore stitched in one fixed order that
+is the same in every slice, and every hop between columns or slices leaves from a register off
+the multiplier path. This keeps the load on the lane registers equal in every lane. The rest of
+the design is stitched by location.
+
+Floorplan
+=========
+
+Outline
+-------
+
+The outline is a 2:1 rectangle with the long axis east-west, sized for 62% utilization of cells
+and macros at the start. It is fixed at RTL freeze from the synthesized cell area. The cell area
+below is an estimate until the first synthesis.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 50
+
+   * - Item
+     - Area
+   * - 4 ``fakeram_256x128``, 16.72 x 84.0 um each
+     - 4 x 16.72 x 84 = 5,618 um2
+   * - 10 ``fakeram7_256x256``, 33.25 x 84.0 um each
+     - 10 x 33.25 x 84 = 27,930 um2
+   * - macros
+     - 33,548 um2
+   * - cells (estimate)
+     - about 11,000 um2
+   * - total at 62% utilization
+     - 71,850 um2
+   * - core, 2:1
+     - 380 x 190 um (72,200 um2, 61.7%)
+
+A column of two stacked macros is 168 um tall, which sets the height's lower bound at about
+180 um. The macro sizes are those of the kit's LEF.
+
+Zones
+-----
+
+Data flows from west to east, and the zones follow it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 84
+
+   * - x (um)
+     - Zone
+   * - 0 to 12
+     - Port registers of both input streams, pixels in the south half and coefficients in the
+       north half.
+   * - 12 to 62
+     - Coefficient FIFO. Two columns of two macros (16.72 um wide) face a 16 um channel that
+       holds the staging buffer, the bypass register and the read registers.
+   * - 62 to 90
+     - Pixel gearbox, issue unit, threshold unit, and the register file near the AXI4-Lite
+       pins.
+   * - 90 to 160
+     - Lane array, 24 horizontal slices, each a row of stage columns E2 to E6 from west to east.
+   * - 160 to 365
+     - Plane buffer, five columns of two macros (33.25 um wide) and channels A and B of about
+       19.4 um each. Each plane's packer sits in the channel that its macro faces, with one
+       merged read register per channel.
+   * - 365 to 380
+     - East strip with the last two packers, the merge of channels A and B with its own planes,
+       and the output registers.
+
+The macros keep R0 or MY orientation so that their M4 pins, which lie on the west edge in R0,
+stay on track. In the coefficient FIFO the west column is MY and the east column R0, so both
+face the channel. In the plane buffer the columns from west to east are MY, R0, MY, R0 and MY.
+The first two face channel A, the next two face channel B and the last faces the east strip.
+
+Only one plane is read at a time, so each channel merges its own planes and only 512 read bits
+cross macro columns on M6. The lane outputs bound for the packers of channel B and the east
+strip also cross macro columns on M6, where nothing can be placed, and get a repeater register
+in channel A if they need one.
+
+Lane array slices
+-----------------
+
+A slice is 28 rows of 0.27 um, which is 7.56 um, and 24 slices take 181.4 um of the 190 um
+height. The even row count gives every slice the same row orientations, so every slice is an
+exact copy of the others. The slice script places every lane register (E2 to E6 and the
+threshold register) on a fixed site and marks it fixed. A stage of more than 28 bits folds into
+sub-columns, with bit i in sub-column i div 28 and row i mod 28. The placer puts the lane logic
+between the columns.
+
+Two results measure the slices on the routed design. Every scripted register is still on its
+site, and the worst setup slacks of the paths captured by each lane agree within 20 ps. To hold
+the second result, the E1 to E2 fan-out and the E6 to packer bus must keep more slack than the
+multiplier stage in every lane.
+
+Pins
+----
+
+Signal pins sit on M4 to M6, on the layers that run across their edge. The west and east edges
+use the horizontal layers M4 and M6, and the south edge uses the vertical layer M5.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 40 12 28
+
+   * - Edge
+     - Ports
+     - Pins
+     - Layers
+   * - west, south half
+     - ``s_pix_*``
+     - 516
+     - M4, M6
+   * - west, north half
+     - ``s_coef_*``
+     - 516
+     - M4, M6
+   * - east
+     - ``m_pln_*``
+     - 276
+     - M4, M6
+   * - south, west end
+     - clocks and resets
+     - 4
+     - M5
+   * - south, west half
+     - ``s_axil_*``
+     - 106
+     - M5
+   * - south, east half
+     - ``scan_*``
+     - 33
+     - M5
+
+A half of the west edge (95 um) offers about 1,980 M4 tracks at 48 nm for 516 pins.
+
+Clock tree
+==========
+
+Both clocks enter at the southwest corner. The farthest sink, at the northeast corner of the
+plane buffer, is about 570 um away along the routes. Insertion delay must stay within 380 ps
+and skew within 60 ps on each clock, with the macros counted.
+
+A trunk runs from the corner to a root near the centre of the sinks on M6 and M7, with double
+width and spacing, and a balanced tree follows it. The SRAM clock pins hang on the register
+tree, not on a tree of their own, because scattered SRAMs on their own tree spread by over
+150 ps and run hold repair out of buffers. The leaf level of the lane array is scripted. Each
+slice has its own leaf buffers at the same place in every slice, on one balanced spine, so that
+the E3 minus E2 arrival difference agrees across lanes within 5 ps.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 25 25
+
+   * - Budget
+     - Limit
+     - Corners
+   * - insertion delay, both clocks
+     - 380 ps
+     - SS and FF
+   * - skew, both clocks
+     - 60 ps
+     - SS and FF
+   * - port registers from their clock's mean arrival
+     - 20 ps
+     - SS and FF
+   * - E3 minus E2 arrival, across lanes
+     - 5 ps
+     - SS
+   * - ``clk_reg`` against ``clk_core`` at the register file
+     - balanced
+     - SS and FF
+
+Sign-off holds the registers on port paths within 5% of the period (37 ps) or 30 ps of the mean
+arrival, so the tree keeps them within 20 ps. ``clk_reg`` is balanced to ``clk_core`` at the
+register file at both corners, because their paths are timed together and the two trees scale
+differently between corners. The tree is measured at the floorplan stage and after routing.
+
+Power grid
+==========
+
+The grid has M1 and M2 rails along every row, M5 and M6 straps, and a mesh on M7, M8 and M9
+with the block's supply pins on M9. M5 straps cross each macro to reach its M4 supply pins.
+Signals route on M1 to M7 only. The supply pins are placed at a realistic bump pitch, not over
+every strap, so that the analysis feeds the grid where the chip will.
+
+Static IR drop is held to 3% per rail (21 mV of 0.7 V at the typical corner). The block is flat,
+so the whole budget is its own. The analysis adds the macro power below to the cell power from
+the workload's activity.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 15 20 25
+
+   * - Macro
+     - Count
+     - Each
+     - Total
+   * - ``fakeram7_256x256``
+     - 10
+     - 3 mW
+     - 30 mW
+   * - ``fakeram_256x128``
+     - 4
+     - 1.5 mW
+     - 6 mW
+   * - all macros
+     - 14
+     -
+     - 36 mW (51 mA at 0.7 V)
+
+The plane buffer carries 30 mW of macro power in its 205 x 190 um zone, so its straps set the
+grid's density. The cell power is not known before the first power analysis.
+
+Timing budgets
+==============
+
+All targets hold at SS, 0.63 V, 100 C with 5% OCV, early and late, on cells and nets. Hold must
+also be met at FF, 0.77 V, 0 C. The macros have a typical Liberty only (218 ps clock to output,
+50 ps setup and hold), and sign-off adds 10% to them (240 ps and 55 ps). A register therefore
+sits right beside every macro output, and every macro input expects hold buffers. SLVT cells make up at most 35% of the
+cells.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 16 18 36
+
+   * - Ports
+     - Clock
+     - Delay outside
+     - Left inside
+   * - pixel inputs
+     - ``clk_core``
+     - 300 ps
+     - 415.7 ps to the port register
+   * - coefficient inputs
+     - ``clk_core``
+     - 380 ps
+     - 335.7 ps to the port register
+   * - plane-write outputs
+     - ``clk_core``
+     - 330 ps
+     - 385.7 ps from the port register
+   * - AXI4-Lite inputs and outputs
+     - ``clk_reg``
+     - 740 ps
+     - 716.5 ps each way
+
+The period is 740.7 ps on ``clk_core`` and 1,481.5 ps on ``clk_reg``, and scan shift runs at
+5 ns on both. What is left inside is the period less the delay outside and 25 ps of setup
+uncertainty, and the port register's own setup or clock-to-output comes out of it. The port
+budgets count from the mean clock arrival at the port registers. Uncertainty is 25 ps for setup
+and 10 ps for hold on every clock. Every input goes into a register at the pin, and every
+output comes from a register at the pin.
