@@ -1,0 +1,26 @@
+# Functional mode of sfs
+
+set core_period 740.7
+
+# Divide the register clock by two
+# clk_reg is divided outside the block and rises with every second clk_core
+# edge. Its period is exactly twice the core period, because 1481.5 ps against
+# 740.7 ps lets the edges drift apart until some pairs are 0.1 ps apart.
+set reg_period [expr {2.0 * $core_period}]
+set scan_budget 370
+
+source [file join [file dirname [info script]] sfs_clocks.sdc]
+
+# Hold the scan enable low
+# The tester holds scan_en low in functional operation, which also keeps every
+# clock gate under its functional enable.
+set_case_analysis 0 [get_ports scan_en]
+
+source [file join [file dirname [info script]] sfs_ports.sdc]
+source [file join [file dirname [info script]] sfs_resets.sdc]
+
+# Drop the scan data ports
+# With scan_en low the scan inputs reach no flop and the scan outputs carry no
+# data the tester samples, so neither takes part in functional timing.
+set_false_path -from [get_ports {scan_in[*]}]
+set_false_path -to [get_ports {scan_out[*]}]
