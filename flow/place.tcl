@@ -1,0 +1,32 @@
+# Placement of sfs
+
+source flow/settings.tcl
+source flow/common.tcl
+
+open_stage slices
+
+# Spread the cells by timing and routing demand
+global_placement -timing_driven -routability_driven -density $place_density
+save_stage global_place
+
+# Repair slew, load and fan-out
+# scan_en is held by case analysis in the functional mode, and repair would
+# leave it as one net to every scan flop, so its port is buffered too.
+estimate_parasitics -placement
+repair_design -case_ports
+
+# Legalize
+detailed_placement
+check_placement -verbose
+save_stage placed
+
+# Report timing at the slow corner
+# Timing takes the derates and uncertainty of the SDC, wires estimated from the
+# placement and ideal clocks.
+estimate_parasitics -placement
+foreach report {report_design_area {report_worst_slack -max -digits 1} {report_tns -digits 1}} {
+  with_output_to_variable text $report
+  puts "place: [string trim $text]"
+}
+report_checks -path_delay max -group_path_count 20 -format summary > $build_dir/placed_summary.rpt
+report_checks -path_delay max -group_path_count 5 -fields {slew capacitance fanout} -digits 1 > $build_dir/placed_paths.rpt

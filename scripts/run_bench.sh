@@ -1,0 +1,123 @@
+#!/usr/bin/env bash
+# Build the top-level testbench and run every bench run
+
+set -u
+
+root=$(cd "$(dirname "$0")/.." && pwd)
+cd "$root"
+
+simulator=verilator
+only=""
+jobs=2
+build_only=0
+while [ $# -gt 0 ]; do
+  case "$1" in
+    --simulator) simulator=$2; shift 2 ;;
+    --only) only=$2; shift 2 ;;
+    --jobs) jobs=$2; shift 2 ;;
+    --build-only) build_only=1; shift ;;
+    *) echo "usage: $0 [--simulator verilator|poppy] [--only NAME] [--jobs N] [--build-only]"; exit 2 ;;
+  esac
+done
+
+period_ns=0.7407
+work=build/bench/$simulator
+mkdir -p "$work"
+
+# Runs, one plusargs entry each; the clock period goes last
+runs=(
+  "+test=workload"
+  "+test=random +seed=1"
+  "+test=random +seed=2 +verilator+rand+reset+2"
+  "+test=random_resets +seed=3 +verilator+rand+reset+2"
+  "+test=frames +seed=4"
+  "+test=enable +seed=5"
+  "+test=framing +seed=6"
+  "+test=registers +seed=7"
+  "+test=reset_core +seed=8"
+  "+test=reset_reg +seed=9"
+  "+test=reset_both +seed=10 +verilator+rand+reset+2"
+)
+
+# Sources: the design's own list, the macro models and the bench
+rtl_files=$(python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+bench_files=$(python3 -c 'import json; print(" ".join(json.load(open("design.json"))["bench"]["files"]))')
+if [ -z "$rtl_files" ] || [ -z "$bench_files" ]; then
+  echo "cannot read the file lists from design.json"
+  exit 1
+fi
+
+# The clock gate is a kit cell; its model comes from tb/models when one is there
+cell_library=""
+if ! grep -qs "module ICGx1_ASAP7_75t_R" tb/models/*.sv tb/models/*.v; then
+  cell_library="-v ${FLOW_HOME:?FLOW_HOME is not set}/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v"
+fi
+
+printf '%s\n' $rtl_files $bench_files > "$work/files.f"
+
+echo "building the bench with $simulator"
+start=$(date +%s)
+case "$simulator" in
+  verilator)
+    verilator --binary --timing -j "$jobs" -Wno-fatal -Wno-lint -Wno-style --timescale 1ns/1ps \
+      --top-module sfs_tb -f "$work/files.f" $cell_library -Mdir "$work/obj" -o sfs_tb \
+      > "$work/build.log" 2>&1
+    status=$?
+    ;;
+  poppy)
+    poppy elab --timescale 1ns/1ps --top sfs_tb -f "$work/files.f" $cell_library > "$work/build.log" 2>&1
+    status=$?
+    ;;
+  *)
+    echo "unknown simulator $simulator"
+    exit 2
+    ;;
+esac
+if [ $status -ne 0 ]; then
+  echo "build failed after $(( $(date +%s) - start )) s; see $work/build.log"
+  grep -a "%Error" "$work/build.log" | head -20
+  echo "0 passed, ${#runs[@]} failed"
+  exit 1
+fi
+echo "built in $(( $(date +%s) - start )) s"
+if [ $build_only -eq 1 ]; then
+  exit 0
+fi
+
+passed=0
+failed=0
+total_start=$(date +%s.%N)
+for entry in "${runs[@]}"; do
+  name=$(echo "$entry" | sed -e 's/+verilator+[^ ]*//g' -e 's/^+//' -e 's/ *+/,/g' -e 's/ *$//')
+  if [ -n "$only" ] && [[ "$name" != *"$only"* ]]; then
+    continue
+  fi
+  log="$work/${name//[=,]/_}.log"
+  echo "run $name"
+  run_start=$(date +%s.%N)
+  case "$simulator" in
+    verilator)
+      "$work/obj/sfs_tb" $entry +period_ns=$period_ns > "$log" 2>&1
+      ;;
+    poppy)
+      seed=$(echo "$entry" | sed -n 's/.*+seed=\([0-9]*\).*/\1/p')
+      poppy sim --timescale 1ns/1ps --top sfs_tb -f "$work/files.f" $cell_library --seed "${seed:-1}" \
+        $(echo "$entry" | sed 's/+verilator+[^ ]*//g') +period_ns=$period_ns > "$log" 2>&1
+      ;;
+  esac
+  code=$?
+  seconds=$(echo "$(date +%s.%N) - $run_start" | bc)
+  last=$(grep -av "^- \|^ *$" "$log" | tail -1)
+  if [ $code -eq 0 ] && [ "$last" = "BENCH PASS" ] && ! grep -aq "BENCH FAIL\|%Error\|Assertion failed\|Error:" "$log"; then
+    passed=$((passed + 1))
+    printf '  PASS %-40s %6.2f s\n' "$name" "$seconds"
+  else
+    failed=$((failed + 1))
+    printf '  FAIL %-40s %6.2f s (exit %d)\n' "$name" "$seconds" "$code"
+    grep -a -m 3 "BENCH FAIL\|%Error\|Assertion failed\|Error:" "$log" | cut -c1-400 | sed 's/^/       /'
+  fi
+  grep -a "^FIGURE" "$log" | sed 's/^/       /'
+done
+echo "all runs took $(echo "$(date +%s.%N) - $total_start" | bc) s"
+echo "$passed passed, $failed failed"
+[ $failed -eq 0 ]
