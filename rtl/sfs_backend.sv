@@ -43,9 +43,33 @@ module sfs_backend #(
   logic [PLANES*256-1:0] read_data;
   logic [PLANES-1:0]     read_clock;
 
+  logic                  e7_valid;
+  logic                  e7_row_start;
+  logic                  e7_row_end;
+  logic                  e7_half;
+
+  // Repeat the E6 flags for the scheduler
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      e7_valid <= 1'b0;
+      e7_row_start <= 1'b0;
+      e7_row_end <= 1'b0;
+      e7_half <= 1'b0;
+    end else begin
+      e7_valid <= e6_valid;
+      e7_row_start <= e6_row_start;
+      e7_row_end <= e6_row_end;
+      e7_half <= e6_half;
+    end
+  end
+
   // Build each plane
   for (genvar p = 0; p < PLANES; p++) begin : g_plane
     logic [LANES-1:0] lane_bits;
+    logic             plane_valid;
+    logic             plane_row_start;
+    logic             plane_half;
+    logic [LANES-1:0] plane_bits;
     logic [7:0]       write_address;
     logic [255:0]     write_data;
     logic             chip_enable;
@@ -58,16 +82,35 @@ module sfs_backend #(
       assign lane_bits[l] = e6_code[10*l + p];
     end
 
+    // Repeat the plane's E6 bits and flags at E7
+    // Each packer takes its own copy of the flags, so no flag fans out across the macro
+    // columns. Every plane and the scheduler see the same delay and stay in lockstep.
+    always_ff @(posedge clk) begin
+      if (reset) begin
+        plane_valid <= 1'b0;
+        plane_row_start <= 1'b0;
+        plane_half <= 1'b0;
+      end else begin
+        plane_valid <= e6_valid;
+        plane_row_start <= e6_row_start;
+        plane_half <= e6_half;
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      plane_bits <= lane_bits;
+    end
+
     sfs_packer #(
       .LANES (LANES)
     ) u_packer (
       .clk           (clk),
       .reset         (reset),
       .scan_en       (scan_en),
-      .lane_valid    (e6_valid),
-      .row_start     (e6_row_start),
-      .half          (e6_half),
-      .lane_bits     (lane_bits),
+      .lane_valid    (plane_valid),
+      .row_start     (plane_row_start),
+      .half          (plane_half),
+      .lane_bits     (plane_bits),
       .write         (plane_write[p]),
       .write_address (write_address),
       .write_data    (write_data)
@@ -111,10 +154,10 @@ module sfs_backend #(
     .reset          (reset),
     .reset_n_async  (reset_n_async),
     .scan_en        (scan_en),
-    .e6_valid       (e6_valid),
-    .e6_row_start   (e6_row_start),
-    .e6_row_end     (e6_row_end),
-    .e6_half        (e6_half),
+    .e7_valid       (e7_valid),
+    .e7_row_start   (e7_row_start),
+    .e7_row_end     (e7_row_end),
+    .e7_half        (e7_half),
     .tag_write      (tag_write),
     .tag_half       (tag_half),
     .tag_row        (tag_row),

@@ -65,7 +65,8 @@ module sfs_issue #(
   logic               dither_q;
   logic               plane_rotate_q;
   logic               pair_rotate_q;
-  logic [1:0]         half_free_q;
+  logic               half_any;
+  logic               half_choice;
 
   // Frame settings copy
   logic [11:0]        frame_groups;
@@ -79,6 +80,7 @@ module sfs_issue #(
   logic               at_row_start;
   logic               filling;
   logic               rows_done;
+  logic               final_row;
   logic [11:0]        position;
   logic               row_last;
   logic               row_half;
@@ -94,8 +96,6 @@ module sfs_issue #(
   logic               coef_start_any;
   logic [LANES/8-1:0] pixel_starts;
   logic [LANES/8-1:0] coef_starts;
-  logic               half_any;
-  logic               half_choice;
   logic [1:0]         pixel_discard;
   logic [1:0]         coef_discard;
   logic               frame_start;
@@ -110,7 +110,6 @@ module sfs_issue #(
   logic               pixel_tlast_hit;
   logic               coef_tlast_hit;
   logic               last_after;
-  logic               rows_done_after;
 
   // Row start fields
   logic [12:0]        start_row;
@@ -143,10 +142,12 @@ module sfs_issue #(
   always_ff @(posedge clk) begin
     if (reset) begin
       run <= 1'b0;
-      half_free_q <= '0;
+      half_any <= 1'b0;
+      half_choice <= 1'b0;
     end else begin
       run <= enable;
-      half_free_q <= half_free;
+      half_any <= |half_free;
+      half_choice <= ~half_free[0];
     end
   end
 
@@ -166,8 +167,6 @@ module sfs_issue #(
   assign coef_start = coef_starts[0];
   assign pixel_start_any = |pixel_starts;
   assign coef_start_any = |coef_starts;
-  assign half_any = |half_free_q;
-  assign half_choice = ~half_free_q[0];
 
   // Discard up to the first frame start after the head group
   always_comb begin
@@ -243,9 +242,21 @@ module sfs_issue #(
   assign pixel_tlast_hit = issue & ((|pixel_last[GROUPS-2:0]) | (pixel_last[GROUPS-1] ^ (advance & row_last)));
   assign coef_tlast_hit = issue & ((|coef_last[GROUPS-2:0]) | (coef_last[GROUPS-1] ^ (advance & row_last)));
 
-  // Look one lane-cycle ahead on the row and frame counts
+  // Look one lane-cycle ahead on the row
   assign last_after = (position + STEP + STEP == frame_groups);
-  assign rows_done_after = (row_count + 13'd1 == frame_rows);
+
+  // Compare the row count with the frame's rows ahead of the row start
+  // The compare is registered in every cycle. The row count and the frame's rows change only
+  // when a row or a frame starts, at least a row's lane-cycles before the next row start uses
+  // the compare, so it is always current there.
+  always_ff @(posedge clk) begin
+    final_row <= (row_count + 13'd1 == frame_rows);
+  end
+
+  final_row_current : assert property (
+    @(posedge clk) disable iff (reset !== 1'b0)
+    row_start |-> final_row == (row_count + 13'd1 == frame_rows)
+  ) else $error("final row compare is stale at a row start");
 
   // Pick the fields of a starting row
   assign start_row = frame_start ? 13'd0 : row_count;
@@ -300,7 +311,7 @@ module sfs_issue #(
         rows_done <= 1'b0;
       end else if (row_start) begin
         row_count <= row_count + 13'd1;
-        rows_done <= rows_done_after;
+        rows_done <= final_row;
       end
 
       if (frame_start) begin

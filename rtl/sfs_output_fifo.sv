@@ -19,17 +19,8 @@ module sfs_output_fifo #(
   logic [DEPTH-1:0]      write_select;
   logic [DEPTH-1:0]      read_select;
   logic [COUNT_BITS-1:0] count;
-  logic [COUNT_BITS-1:0] count_if_pop;
-  logic [COUNT_BITS-1:0] count_if_hold;
   logic [WIDTH-1:0]      entry [DEPTH];
   logic [DEPTH-1:0]      entry_clock;
-
-  // Prepare both counts
-  // The sink's ready decides pop late in the cycle, so it only selects between them.
-  always_comb begin
-    count_if_pop = push ? count : count - 1'b1;
-    count_if_hold = push ? count + 1'b1 : count;
-  end
 
   // Step the one-hot pointers and the count
   always_ff @(posedge clk) begin
@@ -44,7 +35,11 @@ module sfs_output_fifo #(
       if (pop) begin
         read_select <= {read_select[DEPTH-2:0], read_select[DEPTH-1]};
       end
-      count <= pop ? count_if_pop : count_if_hold;
+      if (push && !pop) begin
+        count <= count + 1'b1;
+      end else if (pop && !push) begin
+        count <= count - 1'b1;
+      end
     end
   end
 

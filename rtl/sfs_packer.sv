@@ -15,22 +15,17 @@ module sfs_packer #(
   output logic [255:0]     write_data
 );
 
-  localparam int WORD_BYTES = 32;
   localparam int LANE_BYTES = LANES / 8;
-  localparam int SPILL_BYTES = LANE_BYTES - 1;
+  localparam int SHIFT_BITS = 256 + 8 * (LANE_BYTES - 1);
 
-  logic [6:0]             word_index;
-  logic [7:0]             assembly [WORD_BYTES];
-  logic [7:0]             assembly_next [WORD_BYTES];
-  logic [7:0]             spill [SPILL_BYTES];
-  logic [7:0]             spill_next [SPILL_BYTES];
-  logic [SPILL_BYTES-1:0] spill_valid;
-  logic [SPILL_BYTES-1:0] spill_valid_next;
-  logic                   assembly_clock;
-
-  logic [31:0]            start;
-  logic                   complete;
-  logic [6:0]             word_base;
+  logic [6:0]            word_index;
+  logic [6:0]            word_base;
+  logic [31:0]           start;
+  logic                  complete;
+  logic [LANE_BYTES-1:0] word_end;
+  logic [LANE_BYTES-1:0] write_select;
+  logic [SHIFT_BITS-1:0] shift;
+  logic                  shift_clock;
 
   // Locate the lane-cycle in the word
   sfs_packer_offset #(
@@ -46,81 +41,52 @@ module sfs_packer #(
 
   assign word_base = row_start ? 7'd0 : word_index;
 
-  // Merge the lane bytes and the spill
+  // Find the lane byte that ends the word
   always_comb begin
-    for (int j = 0; j < WORD_BYTES; j++) begin
-      assembly_next[j] = assembly[j];
-    end
-
-    for (int j = 0; j < SPILL_BYTES; j++) begin
-      if (spill_valid[j]) begin
-        assembly_next[j] = spill[j];
-      end
-    end
-
-    for (int j = 0; j < WORD_BYTES; j++) begin
-      for (int i = 0; i < LANE_BYTES && i <= j; i++) begin
-        if (lane_valid && start[j-i]) begin
-          assembly_next[j] = lane_bits[8*i +: 8];
-        end
-      end
+    for (int i = 0; i < LANE_BYTES; i++) begin
+      word_end[i] = start[31-i];
     end
   end
 
-  // Hold the bytes that run past the word
-  // The completed word stays in the assembly register for its write cycle, so bytes of the
-  // next word wait one cycle here.
-  always_comb begin
-    for (int m = 0; m < SPILL_BYTES; m++) begin
-      spill_valid_next[m] = 1'b0;
-      spill_next[m] = spill[m];
-      for (int i = m + 1; i < LANE_BYTES; i++) begin
-        if (lane_valid && start[WORD_BYTES+m-i]) begin
-          spill_valid_next[m] = 1'b1;
-          spill_next[m] = lane_bits[8*i +: 8];
-        end
-      end
-    end
+  // Shift the lane bytes in from the top
+  // Each lane bit drives one register, and a word is picked out of the shift register
+  // at its write, which leaves the bytes of the next word where they are.
+  sfs_clock_gate u_shift_gate (
+    .clk         (clk),
+    .enable      (lane_valid | reset),
+    .test_enable (scan_en),
+    .clk_gated   (shift_clock)
+  );
+
+  always_ff @(posedge shift_clock) begin
+    shift <= {lane_bits, shift[SHIFT_BITS-1:LANES]};
   end
 
   // Count words
   always_ff @(posedge clk) begin
     if (reset) begin
       word_index <= '0;
-      spill_valid <= '0;
       write <= 1'b0;
       write_address <= '0;
+      write_select <= '0;
     end else begin
       write <= complete;
-      spill_valid <= spill_valid_next;
       if (lane_valid) begin
         word_index <= complete ? word_base + 7'd1 : word_base;
       end
       if (complete) begin
         write_address <= {half, word_base};
+        write_select <= word_end;
       end
     end
   end
 
-  always_ff @(posedge clk) begin
-    spill <= spill_next;
-  end
-
-  // Gate the assembly word
-  sfs_clock_gate u_assembly_gate (
-    .clk         (clk),
-    .enable      (lane_valid | (|spill_valid) | reset),
-    .test_enable (scan_en),
-    .clk_gated   (assembly_clock)
-  );
-
-  always_ff @(posedge assembly_clock) begin
-    assembly <= assembly_next;
-  end
-
+  // Pick the completed word
+  // The word ends in lane byte i, so it starts i bytes above the bottom.
   always_comb begin
-    for (int j = 0; j < WORD_BYTES; j++) begin
-      write_data[8*j +: 8] = assembly[j];
+    write_data = '0;
+    for (int i = 0; i < LANE_BYTES; i++) begin
+      write_data = write_data | (shift[8*i +: 256] & {256{write_select[i]}});
     end
   end
 

@@ -12,10 +12,10 @@ module sfs_scheduler #(
   input  logic                  reset_n_async,
   input  logic                  scan_en,
 
-  input  logic                  e6_valid,
-  input  logic                  e6_row_start,
-  input  logic                  e6_row_end,
-  input  logic                  e6_half,
+  input  logic                  e7_valid,
+  input  logic                  e7_row_start,
+  input  logic                  e7_row_end,
+  input  logic                  e7_half,
 
   input  logic                  tag_write,
   input  logic                  tag_half,
@@ -108,18 +108,27 @@ module sfs_scheduler #(
   logic [255:0]                merged_data;
 
   logic [OUTSTANDING_BITS-1:0] outstanding;
-  logic [OUTSTANDING_BITS-1:0] outstanding_if_pop;
-  logic [OUTSTANDING_BITS-1:0] outstanding_if_hold;
   logic                        fifo_empty;
   logic                        fifo_pop;
   logic [255:0]                head_data;
   beat_info_t                  head_info;
 
+  logic                        spare_valid;
+  logic                        spare_select;
+  logic [255:0]                spare_data;
+  beat_info_t                  spare_info;
+  logic                        spare_clock;
   logic                        out_valid;
+  logic                        port_valid;
   beat_info_t                  out_info;
+  logic [255:0]                out_data;
   logic                        output_clock;
+  logic                        stall;
+  logic                        pending;
+  logic                        output_load;
   logic                        accept;
-  logic                        release_now;
+  logic                        release_valid;
+  logic                        release_half;
 
   logic [1:0]                  full;
   logic [1:0]                  lone_ready;
@@ -172,8 +181,8 @@ module sfs_scheduler #(
   ) u_write_offset (
     .clk        (clk),
     .reset      (reset),
-    .lane_valid (e6_valid),
-    .row_start  (e6_row_start),
+    .lane_valid (e7_valid),
+    .row_start  (e7_row_start),
     .start      (unused_start),
     .complete   (write_next)
   );
@@ -201,9 +210,6 @@ module sfs_scheduler #(
   end
 
   // Track the half states
-  assign accept = m_pln_tvalid & m_pln_tready;
-  assign release_now = accept & out_info.release_half;
-
   always_comb begin
     for (int h = 0; h < 2; h++) begin
       half_state_next[h] = half_state[h];
@@ -213,7 +219,7 @@ module sfs_scheduler #(
       if (start && (start_half == 1'(h) || start_pair)) begin
         half_state_next[h] = HALF_SENDING;
       end
-      if (release_now && out_info.half == 1'(h)) begin
+      if (release_valid && release_half == 1'(h)) begin
         half_state_next[h] = HALF_FREE;
       end
       if (tag_write && tag_half == 1'(h)) begin
@@ -231,8 +237,8 @@ module sfs_scheduler #(
       row_end_half <= 1'b0;
     end else begin
       half_state <= half_state_next;
-      row_end_valid <= e6_valid & e6_row_end;
-      row_end_half <= e6_half;
+      row_end_valid <= e7_valid & e7_row_end;
+      row_end_half <= e7_half;
       for (int h = 0; h < 2; h++) begin
         if (tag_write && tag_half == 1'(h)) begin
           half_lone[h] <= lone_write & (lone_half == 1'(h));
@@ -242,6 +248,17 @@ module sfs_scheduler #(
       end
     end
   end
+
+  // Check the half handshake with the issue unit
+  tag_into_free_half : assert property (
+    @(posedge clk) disable iff (reset !== 1'b0)
+    tag_write |-> half_state[tag_half] == HALF_FREE
+  ) else $error("tag written into a half that is not free");
+
+  row_end_of_filling_half : assert property (
+    @(posedge clk) disable iff (reset !== 1'b0)
+    row_end_valid |-> half_state[row_end_half] == HALF_FILLING
+  ) else $error("row end for a half that is not filling");
 
   // Keep the tags
   always_ff @(posedge clk) begin
@@ -407,51 +424,96 @@ module sfs_scheduler #(
     .empty     (fifo_empty)
   );
 
-  assign fifo_pop = ~fifo_empty & (~out_valid | accept);
+  // Pop into the output stage while its spare register is empty
+  assign fifo_pop = ~fifo_empty & ~spare_valid;
 
-  // Count reads not yet handed to the output register
-  always_comb begin
-    outstanding_if_pop = issue ? outstanding : outstanding - 1'b1;
-    outstanding_if_hold = issue ? outstanding + 1'b1 : outstanding;
-  end
-
+  // Count reads not yet handed to the output stage
   always_ff @(posedge clk) begin
     if (reset) begin
       outstanding <= '0;
-    end else begin
-      outstanding <= fifo_pop ? outstanding_if_pop : outstanding_if_hold;
+    end else if (issue && !fifo_pop) begin
+      outstanding <= outstanding + 1'b1;
+    end else if (fifo_pop && !issue) begin
+      outstanding <= outstanding - 1'b1;
     end
   end
 
   // Drive the plane-write port
+  // The output register and a spare register form a skid buffer, so the sink's ready only
+  // enables the output stage and never reaches the FIFO or the credit count. The port's valid
+  // and the data select take their own copies of the valid bits, so the reset gate sits at the
+  // pin and the copies beside the ready input have few loads. The copies must not be merged in
+  // synthesis.
+  assign accept = out_valid & reset_n_async & m_pln_tready;
+  assign stall = out_valid & ~accept;
+  assign pending = spare_valid | ~fifo_empty;
+  assign output_load = pending & ~stall;
+
   always_ff @(posedge clk) begin
     if (reset) begin
       out_valid <= 1'b0;
+      port_valid <= 1'b0;
+      spare_valid <= 1'b0;
+      spare_select <= 1'b0;
     end else begin
-      out_valid <= fifo_pop | (out_valid & ~accept);
+      out_valid <= pending | stall;
+      port_valid <= pending | stall;
+      spare_valid <= pending & stall;
+      spare_select <= pending & stall;
     end
+  end
+
+  sfs_clock_gate u_spare_gate (
+    .clk         (clk),
+    .enable      (fifo_pop | reset),
+    .test_enable (scan_en),
+    .clk_gated   (spare_clock)
+  );
+
+  always_ff @(posedge spare_clock) begin
+    spare_data <= head_data;
+    spare_info <= head_info;
   end
 
   sfs_clock_gate u_output_gate (
     .clk         (clk),
-    .enable      (fifo_pop | reset),
+    .enable      (output_load | reset),
     .test_enable (scan_en),
     .clk_gated   (output_clock)
   );
 
   always_ff @(posedge output_clock) begin
     if (reset) begin
-      m_pln_tdata <= '0;
+      out_data <= '0;
       out_info <= '0;
+    end else if (spare_select) begin
+      out_data <= spare_data;
+      out_info <= spare_info;
     end else begin
-      m_pln_tdata <= head_data;
+      out_data <= head_data;
       out_info <= head_info;
     end
   end
 
-  assign m_pln_tvalid = out_valid & reset_n_async;
-  assign m_pln_tlast = out_info.last;
-  assign m_pln_row = out_info.row;
-  assign m_pln_plane = out_info.plane;
+  // Gate the port with the reset
+  // The output register can still load in the two edges before the synchronous reset
+  // arrives, so data and sideband take the same reset gate as the valid and read zero
+  // from the moment the reset pin falls.
+  assign m_pln_tvalid = port_valid & reset_n_async;
+  assign m_pln_tdata = out_data & {256{reset_n_async}};
+  assign m_pln_tlast = out_info.last & reset_n_async;
+  assign m_pln_row = out_info.row & {13{reset_n_async}};
+  assign m_pln_plane = out_info.plane & {4{reset_n_async}};
+
+  // Free a half after its last beat is taken
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      release_valid <= 1'b0;
+      release_half <= 1'b0;
+    end else begin
+      release_valid <= accept & out_info.release_half;
+      release_half <= out_info.half;
+    end
+  end
 
 endmodule
