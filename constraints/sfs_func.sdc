@@ -24,3 +24,13 @@ source [file join [file dirname [info script]] sfs_resets.sdc]
 # data the tester samples, so neither takes part in functional timing.
 set_false_path -from [get_ports {scan_in[*]}]
 set_false_path -to [get_ports {scan_out[*]}]
+
+# Give the plane-write reset gates two cycles
+# The port gates of m_pln_* take the core reset's synchronized release, which is
+# placed at the southwest corner, far from the east edge. When the release rises the
+# output registers behind the gates are still held at zero by the synchronous reset
+# for two more edges, so no gate output can change before then. The assertion
+# plane_port_quiet_at_release in the scheduler checks this in every simulation.
+set release_clock_pin [get_pins {u_core_reset.release_stage[1]*/CLK}]
+set_multicycle_path -setup 2 -from $release_clock_pin -to $plane_outputs
+set_multicycle_path -hold 1 -from $release_clock_pin -to $plane_outputs

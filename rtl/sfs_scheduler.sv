@@ -505,6 +505,14 @@ module sfs_scheduler #(
   assign m_pln_row = out_info.row & {13{reset_n_async}};
   assign m_pln_plane = out_info.plane & {4{reset_n_async}};
 
+  // Check the port is quiet as the reset releases
+  // The constraints give the path from the reset release to the port gates two cycles,
+  // which holds only while everything behind the gates stays zero for two edges.
+  plane_port_quiet_at_release : assert property (
+    @(posedge clk) ($rose(reset_n_async) || $past($rose(reset_n_async))) |->
+      (!port_valid && out_data == '0 && out_info == '0)
+  ) else $error("plane-write port changed within two edges of the reset release");
+
   // Free a half after its last beat is taken
   always_ff @(posedge clk) begin
     if (reset) begin
