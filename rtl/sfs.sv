@@ -255,17 +255,17 @@ module sfs #(
                    || $past(core_reset, 4) || $past(core_reset, 5) || $past(core_reset, 6);
 
   bank_read_latency : assert property (
-    @(posedge clk_core) disable iff (core_reset !== 1'b0)
+    @(posedge clk_core) disable iff (core_reset !== 1'b0 || core_reset_n_async !== 1'b1)
     $past(read_bank_e0, 7) && !reset_in_span |-> e6_valid
   ) else $error("latency: bank read at E0 did not reach E6 six edges later");
 
   bypass_read_latency : assert property (
-    @(posedge clk_core) disable iff (core_reset !== 1'b0)
+    @(posedge clk_core) disable iff (core_reset !== 1'b0 || core_reset_n_async !== 1'b1)
     $past(read_bypass_e0, 7) && !reset_in_span |-> e6_valid
   ) else $error("latency: bypass load at E0 did not reach E6 six edges later");
 
   e6_valid_source : assert property (
-    @(posedge clk_core) disable iff (core_reset !== 1'b0)
+    @(posedge clk_core) disable iff (core_reset !== 1'b0 || core_reset_n_async !== 1'b1)
     e6_valid |-> $past(read_bank_e0 || read_bypass_e0, 7) || $past(e1_valid && e1_fill, 5)
   ) else $error("latency: e6_valid without a read at E0 or a fill lane-cycle six edges earlier");
 

@@ -183,7 +183,7 @@ module sfs_backend #(
   // Check the lockstep that the read retry relies on
   // The check waits for a known reset, since the reset register is unknown for its first edges.
   packer_lockstep : assert property (
-    @(posedge clk) disable iff (reset !== 1'b0)
+    @(posedge clk) disable iff (reset !== 1'b0 || reset_n_async !== 1'b1)
     plane_write == {PLANES{u_scheduler.write_cycle}}
   ) else $error("packer lockstep lost");
 

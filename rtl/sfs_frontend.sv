@@ -114,6 +114,7 @@ module sfs_frontend #(
   ) u_issue (
     .clk               (clk),
     .reset             (reset),
+    .reset_n_async     (reset_n_async),
     .enable            (enable),
     .row_groups        (frame[14:3]),
     .rows_per_frame    (frame[27:15]),

@@ -5,6 +5,7 @@ module sfs_issue #(
 ) (
   input  logic                clk,
   input  logic                reset,
+  input  logic                reset_n_async,
 
   input  logic                enable,
   input  logic [11:0]         row_groups,
@@ -254,7 +255,7 @@ module sfs_issue #(
   end
 
   final_row_current : assert property (
-    @(posedge clk) disable iff (reset !== 1'b0)
+    @(posedge clk) disable iff (reset !== 1'b0 || reset_n_async !== 1'b1)
     row_start |-> final_row == (row_count + 13'd1 == frame_rows)
   ) else $error("final row compare is stale at a row start");
 

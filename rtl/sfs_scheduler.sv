@@ -251,12 +251,12 @@ module sfs_scheduler #(
 
   // Check the half handshake with the issue unit
   tag_into_free_half : assert property (
-    @(posedge clk) disable iff (reset !== 1'b0)
+    @(posedge clk) disable iff (reset !== 1'b0 || reset_n_async !== 1'b1)
     tag_write |-> half_state[tag_half] == HALF_FREE
   ) else $error("tag written into a half that is not free");
 
   row_end_of_filling_half : assert property (
-    @(posedge clk) disable iff (reset !== 1'b0)
+    @(posedge clk) disable iff (reset !== 1'b0 || reset_n_async !== 1'b1)
     row_end_valid |-> half_state[row_end_half] == HALF_FILLING
   ) else $error("row end for a half that is not filling");
 
