@@ -49,17 +49,26 @@
   "bench": {
     "top": "sfs_tb",
     "files": [
-      "tb/models/fakeram_256x128.sv",
-      "tb/models/fakeram7_256x256.sv",
       "tb/sfs_model.sv",
       "tb/sfs_tb.sv"
     ],
     "inc": [],
     "data": [],
-    "seconds": 30,
+    "seconds": 5,
     "plusargs": [
-      "+test=workload"
-    ]
+      "+test=workload",
+      "+test=random +seed=1",
+      "+test=random +seed=2 +verilator+rand+reset+2",
+      "+test=random_resets +seed=3 +verilator+rand+reset+2",
+      "+test=frames +seed=4",
+      "+test=enable +seed=5",
+      "+test=framing +seed=6",
+      "+test=registers +seed=7",
+      "+test=reset_core +seed=8",
+      "+test=reset_reg +seed=9",
+      "+test=reset_both +seed=10 +verilator+rand+reset+2"
+    ],
+    "timescale": "1ns/1ps"
   },
   "spec": "doc/spec.rst",
   "model": "tb/sfs_model.sv",

@@ -197,8 +197,10 @@ package sfs_model_pkg;
   endclass
 
   class sfs_model;
-    // FRAME value the core copies at the next frame start
+    // FRAME value the core copies at the next frame start, and a value for that one start only
     logic [31:0] frame_register;
+    bit override_pending;
+    logic [31:0] frame_override;
 
     sfs_stream pixel;
     sfs_stream coef;
@@ -227,7 +229,6 @@ package sfs_model_pkg;
 
     // Statistics
     int rows_issued;
-    int rows_queued;
     int rows_sent;
     int lone_rows;
     int fill_cycles;
@@ -239,8 +240,9 @@ package sfs_model_pkg;
       pixel = new();
       coef = new();
       frame_register = FRAME_RESET;
+      override_pending = 0;
+      frame_override = '0;
       rows_issued = 0;
-      rows_queued = 0;
       rows_sent = 0;
       lone_rows = 0;
       fill_cycles = 0;
@@ -258,6 +260,8 @@ package sfs_model_pkg;
       sfs_model copy;
       copy = new();
       copy.frame_register = frame_register;
+      copy.override_pending = override_pending;
+      copy.frame_override = frame_override;
       copy.pixel = pixel.clone();
       copy.coef = coef.clone();
       copy.in_frame = in_frame;
@@ -279,7 +283,6 @@ package sfs_model_pkg;
       copy.send_beat = send_beat;
       copy.events = events;
       copy.rows_issued = rows_issued;
-      copy.rows_queued = rows_queued;
       copy.rows_sent = rows_sent;
       copy.lone_rows = lone_rows;
       copy.fill_cycles = fill_cycles;
@@ -338,13 +341,16 @@ package sfs_model_pkg;
     endfunction
 
     function void start_frame();
+      logic [31:0] settings;
+      settings = override_pending ? frame_override : frame_register;
+      override_pending = 0;
       frame = frames_started;
       frames_started++;
-      row_length = frame_row_length(frame_register);
-      rows_per_frame = frame_rows(frame_register);
-      dither = frame_register[28];
-      plane_rotate = frame_register[29];
-      pair_rotate = frame_register[30];
+      row_length = frame_row_length(settings);
+      rows_per_frame = frame_rows(settings);
+      dither = settings[28];
+      plane_rotate = settings[29];
+      pair_rotate = settings[30];
       in_frame = 1;
       row_index = 0;
       lane_cycle = 0;
@@ -356,7 +362,6 @@ package sfs_model_pkg;
       if (waiting_row != null) begin
         waiting_row.lone = 1;
         send_queue.push_back(waiting_row);
-        rows_queued++;
         lone_rows++;
         waiting_row = null;
       end
@@ -384,7 +389,6 @@ package sfs_model_pkg;
           send_queue.push_back(waiting_row);
           send_queue.push_back(current_row);
         end
-        rows_queued += 2;
         waiting_row = null;
       end
       current_row = null;

@@ -53,13 +53,15 @@ if ! grep -qs "module ICGx1_ASAP7_75t_R" tb/models/*.sv tb/models/*.v; then
   cell_library="-v ${FLOW_HOME:?FLOW_HOME is not set}/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v"
 fi
 
-printf '%s\n' $rtl_files $bench_files > "$work/files.f"
+model_files=$(ls tb/models/*.sv)
+printf '%s\n' $rtl_files $model_files $bench_files > "$work/files.f"
 
 echo "building the bench with $simulator"
 start=$(date +%s)
 case "$simulator" in
   verilator)
     verilator --binary --timing -j "$jobs" -Wno-fatal -Wno-lint -Wno-style --timescale 1ns/1ps \
+      --x-initial unique --x-assign unique \
       --top-module sfs_tb -f "$work/files.f" $cell_library -Mdir "$work/obj" -o sfs_tb \
       > "$work/build.log" 2>&1
     status=$?
@@ -97,7 +99,7 @@ for entry in "${runs[@]}"; do
   run_start=$(date +%s.%N)
   case "$simulator" in
     verilator)
-      "$work/obj/sfs_tb" $entry +period_ns=$period_ns > "$log" 2>&1
+      "$work/obj/sfs_tb" +verilator+seed+1 $entry +period_ns=$period_ns > "$log" 2>&1
       ;;
     poppy)
       seed=$(echo "$entry" | sed -n 's/.*+seed=\([0-9]*\).*/\1/p')
