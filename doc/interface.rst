@@ -305,7 +305,8 @@ on the last beat of every burst. ``m_pln_row`` is the row index and ``m_pln_plan
 order of the bursts and of the rows is given in the specification, section Row scheduler.
 
 Outside a valid beat (``m_pln_tvalid`` low), ``m_pln_tdata``, ``m_pln_row``, ``m_pln_plane`` and
-``m_pln_tlast`` hold their last values. After a core reset they are zero until the first beat.
+``m_pln_tlast`` hold their last values. When ``rst_core_n`` falls they become zero at once, and
+after the core reset they stay zero until the first beat.
 
 AXI4-Lite
 =========
@@ -711,7 +712,8 @@ Edges below are rising edges of the reset's own clock, counted from the pin's ch
    * - the pin falls
      - The handshake outputs fall at once (``s_pix_tready``, ``s_coef_tready`` and
        ``m_pln_tvalid``, or ``s_axil_awready``, ``s_axil_wready``, ``s_axil_arready``,
-       ``s_axil_bvalid`` and ``s_axil_rvalid``). ``s_axil_rdata`` becomes zero at once. No
+       ``s_axil_bvalid`` and ``s_axil_rvalid``). ``s_axil_rdata`` becomes zero at once, and so
+       do ``m_pln_tdata``, ``m_pln_tlast``, ``m_pln_row`` and ``m_pln_plane``. No
        transfer is taken from then on.
    * - by edge 4 after the fall
      - Every register of the domain holds its reset value. ``m_pln_tdata``, ``m_pln_tlast``, ``m_pln_row``

@@ -325,9 +325,13 @@ The plane buffer holds ten ``fakeram7_256x256``, one per plane. Each macro holds
 words 0 to 127 (half 0) and words 128 to 255 (half 1), which form the ping-pong pair. A row of
 L subpixels fills L/256 words of one half in every plane macro, which is 90 words at 23,040.
 
-The lane outputs turn from lane order into plane order at the packers. Each plane has a packer
-that gathers 24 bits per lane-cycle into 256-bit words at bit offsets that are multiples of 8.
-Each packer writes a word about once every 10.7 lane-cycles.
+The lane outputs turn from lane order into plane order at the packers. Each plane first takes
+its own registered copy of its 24 lane bits and of the valid, row-start and half flags (stage
+E7), so that no E6 register drives a wire across the macro columns into ten packers and no flag
+fans out across the die. The E7 stage follows the dithered code, so the latency limit, which
+ends at E6, is not affected. Each packer then gathers its 24 bits per lane-cycle in a byte shift
+register and writes 256-bit words at bit offsets that are multiples of 8. Each packer writes a
+word about once every 10.7 lane-cycles, and all ten write in the same cycles.
 
 A packer write and a scheduler read of one plane macro in one cycle cannot both go ahead. The
 write goes ahead and the read is retried in the next cycle, so the packers never stall and the
@@ -485,8 +489,13 @@ row index, the start plane s, the pair order, the frame parity and the row lengt
 still being sent when the next frame's first row issues.
 
 Each half passes through the states free, filling, full and sending. It becomes filling when
-its tag is written, full when the packers write its last word, and free again as soon as the
-last beat of its tenth plane burst is accepted (``m_pln_tvalid`` and ``m_pln_tready`` high).
+its tag is written, full when the packers write its last word, and free again one edge after
+the last beat of its tenth plane burst is accepted (``m_pln_tvalid`` and ``m_pln_tready``
+high). The extra edge keeps ``m_pln_tready`` away from the half states.
+
+The plane-write port is a two-entry skid buffer: the output register and a spare register. The
+output FIFO pops only into an empty spare, so ``m_pln_tready`` reaches only the output stage's
+own registers and never the FIFO count or the read credits.
 
 The scheduler sends a pair when rows 2k and 2k+1 of one frame are both full, which it tells from
 the tags' row indices and frame parity. It sends the pair in the tag's pair order, one row
@@ -748,8 +757,8 @@ The first two face channel A, the next two face channel B and the last faces the
 
 Only one plane is read at a time, so each channel merges its own planes and only 512 read bits
 cross macro columns on M6. The lane outputs bound for the packers of channel B and the east
-strip also cross macro columns on M6, where nothing can be placed, and get a repeater register
-in channel A if they need one.
+strip also cross macro columns on M6, where nothing can be placed. The E7 copy of each plane's
+lane bits is that repeater register.
 
 Lane array slices
 -----------------
