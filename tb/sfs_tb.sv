@@ -782,6 +782,12 @@ module sfs_tb;
       int epoch;
       bit aw_done;
       bit w_done;
+
+      // A write that may set the enable lets the input ports run again
+      if ({address[11:2], 2'b00} == CTRL_ADDRESS && data[0] && strobe[0]) begin
+        inputs_stopped = 0;
+        enable_writes++;
+      end
       epoch = reg_reset_epoch;
       aw_edge = -1;
       w_edge = -1;
@@ -933,10 +939,6 @@ module sfs_tb;
       longint w_edge;
       longint b_edge;
       axi_acquire();
-      if (address == CTRL_ADDRESS && data[0] && strobe[0]) begin
-        inputs_stopped = 0;
-        enable_writes++;
-      end
       axi_write_raw(address, data, strobe, 0, 0, 0, done, aw_edge, w_edge, b_edge);
       if (done) begin
         mirror_write(address, data, strobe);
@@ -1492,6 +1494,14 @@ module sfs_tb;
       core_cycles(4);
     endtask
 
+    // No beat may be taken on either stream while the enable is clear
+    function automatic void expect_none_accepted(longint pixels_before, longint coefs_before, string where);
+      if (pixel_accepted != pixels_before || coef_accepted != coefs_before) begin
+        fail($sformatf("%s: %0d pixel and %0d coefficient beats accepted while the enable is clear", where,
+                       pixel_accepted - pixels_before, coef_accepted - coefs_before));
+      end
+    endfunction
+
     task automatic framing_case(string where, bit [3:0] intended);
       checkpoint(where, intended);
     endtask
@@ -1581,6 +1591,19 @@ module sfs_tb;
       queue_beats(1, 1, 10, 0);
       queue_frame(1536, 4);
       framing_case("mid-row frame start in row 1", 4'b0110);
+
+      // Row 1 of an odd frame leaves first and frees half 1 while half 0 is still sending, so the
+      // next row starts in half 1 and becomes a lone row there.
+      note("lone row in half 1: an odd frame into a slow sink, then a frame that ends after one row");
+      reg_write(FRAME_ADDRESS, frame_value(768, 2, 1, 1, 1));
+      if (reference_model().frames_started % 2 == 0) begin
+        queue_frame(768, 2);
+      end
+      set_sink(SINK_RANDOM, 20);
+      queue_frame(768, 2);
+      queue_rows(1, 1, 768, 1, 1);
+      queue_frame(768, 2);
+      framing_case("lone row in half 1", 4'b0010);
     endtask
 
     // Register interface: reset values, strobes, channel order, same-cycle accesses, W1C against a set
@@ -1855,6 +1878,8 @@ module sfs_tb;
       int length;
       longint target;
       longint taken;
+      longint pixels_before;
+      longint coefs_before;
       bit done;
       bit read_done;
       longint aw_edge;
@@ -1926,6 +1951,45 @@ module sfs_tb;
         mirror_write(CTRL_ADDRESS, 32'h1, 4'hF);
         axi_release();
         checkpoint($sformatf("core reset %0d core cycles after the CTRL write took effect", offset), 0);
+      end
+
+      note("core resets with the enable clear while both streams offer beats");
+      for (int offset = 0; offset < 4; offset++) begin
+        reg_write(CTRL_ADDRESS, 32'h0);
+        queue_frame(768, 4);
+        core_cycles(8);
+        pixels_before = pixel_accepted;
+        coefs_before = coef_accepted;
+        apply_resets(1, 0, 4 + offset, 0, offset, 0.1 + 0.25 * real'(offset), 0);
+        core_cycles(24);
+        expect_none_accepted(pixels_before, coefs_before, $sformatf("core reset of %0d cycles with the enable clear",
+                                                                     4 + offset));
+        reg_write(CTRL_ADDRESS, 32'h1);
+        wait_sources_empty("enable clear over a core reset");
+        checkpoint($sformatf("frame after a core reset of %0d cycles with the enable clear", 4 + offset), 0);
+      end
+
+      note("enable cleared before, during and after a core reset, beats offered from the reset on");
+      for (int delay = 0; delay < 12; delay++) begin
+        pixels_before = pixel_accepted;
+        coefs_before = coef_accepted;
+        fork
+          begin
+            core_cycles(delay);
+            reg_write(CTRL_ADDRESS, 32'h0);
+          end
+          apply_resets(1, 0, 4, 0, 0, 0.5, 0);
+          begin
+            wait (core_in_reset);
+            queue_frame(768, 4);
+          end
+        join
+        core_cycles(24);
+        note($sformatf("enable cleared %0d core cycles after the reset began: %0d pixel and %0d coefficient beats taken",
+                       delay, pixel_accepted - pixels_before, coef_accepted - coefs_before));
+        reg_write(CTRL_ADDRESS, 32'h1);
+        wait_sources_empty("enable cleared around a core reset");
+        checkpoint($sformatf("enable cleared %0d core cycles after a core reset began", delay), 0);
       end
 
       note("core reset with a tlast error in flight");
@@ -2074,6 +2138,8 @@ module sfs_tb;
     // Both resets together, at random times and lengths
     task automatic run_reset_both();
       logic [31:0] settings;
+      longint pixels_before;
+      longint coefs_before;
       settings = frame_value(1536, 2, 1, 1, 1);
       configure(settings, 1);
       set_sources(90, 90, 6);
@@ -2088,6 +2154,27 @@ module sfs_tb;
                      0.1 + 0.8 * real'(random_below(100)) / 100.0, 2);
         expect_register(FRAME_ADDRESS, settings, "FRAME restored after both resets");
         reg_write(CTRL_ADDRESS, 32'h1);
+      end
+
+      note("both resets, the core released after the register reset has cleared the enable");
+      wait_sources_empty("before the long core resets");
+      checkpoint("before the long core resets", 0);
+      for (int i = 0; i < 3; i++) begin
+        pixels_before = pixel_accepted;
+        coefs_before = coef_accepted;
+        fork
+          apply_resets(1, 1, 14 + 2 * i, 4, i, 0.2 + 0.3 * real'(i), 0);
+          begin
+            wait (core_in_reset);
+            queue_frame(1536, 2);
+          end
+        join
+        core_cycles(24);
+        expect_none_accepted(pixels_before, coefs_before, $sformatf("core reset of %0d cycles after a register reset",
+                                                                     14 + 2 * i));
+        configure(settings, 1);
+        wait_sources_empty("frame after both resets");
+        checkpoint($sformatf("frame after a core reset of %0d cycles and a register reset", 14 + 2 * i), 0);
       end
 
       note("both resets in each core cycle of the enable crossing");
@@ -2170,6 +2257,9 @@ module sfs_tb;
   always @(posedge clk_core) begin : pixel_source
     bit waiting;
     waiting = s_pix_tvalid;
+    if (armed && !finishing && inputs_stopped && s_pix_tready !== 0) begin
+      steps.fail($sformatf("s_pix_tready is %b while the enable is clear", s_pix_tready));
+    end
     if (s_pix_tvalid && s_pix_tready) begin
       if (inputs_stopped) begin
         steps.fail("pixel beat accepted while the enable is clear");
@@ -2200,6 +2290,9 @@ module sfs_tb;
   always @(posedge clk_core) begin : coef_source
     bit waiting;
     waiting = s_coef_tvalid;
+    if (armed && !finishing && inputs_stopped && s_coef_tready !== 0) begin
+      steps.fail($sformatf("s_coef_tready is %b while the enable is clear", s_coef_tready));
+    end
     if (s_coef_tvalid && s_coef_tready) begin
       if (inputs_stopped) begin
         steps.fail("coefficient beat accepted while the enable is clear");

@@ -24,20 +24,12 @@ period_ns=0.7407
 work=build/bench/$simulator
 mkdir -p "$work"
 
-# Runs, one plusargs entry each; the clock period goes last
-runs=(
-  "+test=workload"
-  "+test=random +seed=1"
-  "+test=random +seed=2 +verilator+rand+reset+2"
-  "+test=random_resets +seed=3 +verilator+rand+reset+2"
-  "+test=frames +seed=4"
-  "+test=enable +seed=5"
-  "+test=framing +seed=6"
-  "+test=registers +seed=7"
-  "+test=reset_core +seed=8"
-  "+test=reset_reg +seed=9"
-  "+test=reset_both +seed=10 +verilator+rand+reset+2"
-)
+# Runs, one plusargs entry each, as the design's bench lists them; the clock period goes last
+mapfile -t runs < <(python3 -c 'import json; print("\n".join(json.load(open("design.json"))["bench"]["plusargs"]))')
+if [ ${#runs[@]} -eq 0 ]; then
+  echo "cannot read the bench runs from design.json"
+  exit 1
+fi
 
 # Sources: the design's own list, the macro models and the bench
 rtl_files=$(python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')

@@ -1,0 +1,153 @@
+Mutant survivors of the top-level testbench
+===========================================
+
+The function sign-off (``signoff run signoff/sfs.toml --only
+lock,design,bench,coverage,mutants``) passed its bars with four survivors. It
+caught 27 of the 30 mutants drawn over all modules and 19 of the 20 drawn in
+control logic. Each survivor was planted by hand in a scratch copy of the RTL
+and run through all eleven bench runs in Verilator. One of them now fails the
+bench. The other three change no port under any input sequence that the
+interface specification allows, and they stay as listed weaknesses below.
+
+========= ===================================================== ==========================================
+Survivor  Change                                                Outcome
+========= ===================================================== ==========================================
+91        reset value of ``u_frontend.u_issue.run`` inverted    caught by three runs
+1         ``2'(q) < read_offset`` for bank 2 compares with 3    not observable, proved for the FIFO alone
+16        ``we_in`` of the plane 6 macro stuck at 1             not observable, argued and probed
+23        reset value of plane 0's ``word_index`` is 4, not 0   not observable, argued and probed
+========= ===================================================== ==========================================
+
+Enable copy after a core reset (survivor 91)
+--------------------------------------------
+
+With ``run`` reset to 1, the core acts as if the enable were set for one cycle
+after a core reset. Both input readies go high for one cycle as the reset ends,
+even when CTRL.enable is 0, so a beat offered then is taken. The interface
+specification (sections Input streams and Resets) requires both readies to
+stay low while the core's copy of the enable is 0. The bench only failed on a
+beat taken while the enable was clear, and no run offered a beat right after a
+core reset with the enable clear.
+
+The bench now checks both readies in every core cycle while the enable is known
+to be clear, whether or not a beat is offered. Every AXI4-Lite write that can
+set the enable releases that check at its start, for the channel-order and
+same-cycle cases as well. Three scenarios were added.
+
+* ``test=reset_core``: four core resets of 4 to 7 cycles with the enable clear
+  while both streams offer a frame throughout, a check that no beat is taken
+  before the enable is set again, and the frame checked afterwards.
+* ``test=reset_core``: twelve core resets with a CTRL clear started 0 to 11
+  core cycles after the reset falls, and beats offered from the reset on. The
+  clear lands before, during and after the release (no beat is taken for
+  delays 0 to 7, one or three for 8 to 11, which the model follows).
+* ``test=reset_both``: three resets of both domains in which the core reset
+  (14 to 18 cycles) ends after the register reset has cleared the enable, with
+  a frame offered from the reset on.
+
+With the mutant planted, three runs fail, and the clean RTL passes all eleven.
+
+::
+
+  FAIL test=registers,seed=7    BENCH FAIL [0.236 us, core cycle 318] s_pix_tready is 1 while the enable is clear
+  FAIL test=reset_core,seed=8   BENCH FAIL [4.324 us, core cycle 5835] s_pix_tready is 1 while the enable is clear
+  FAIL test=reset_both,seed=10  BENCH FAIL [2.830 us, core cycle 3818] s_pix_tready is 1 while the enable is clear
+
+With the ready check taken out of a scratch copy of the bench, the new
+scenarios still fail ``test=reset_core`` and ``test=reset_both`` with "pixel
+beat accepted while the enable is clear".
+
+Bank address at read offset 3 (survivor 1)
+------------------------------------------
+
+The drawn compare is the one of bank 2, whose constant 2 becomes 3, so the
+mutant differs only when ``read_offset`` is 3. Bank 2 then holds the fourth
+group from the head, and a lane-cycle or a discard takes at most three groups,
+so bank 2 is neither read nor loaded into the bypass in that cycle. Its
+``bank_beat`` reaches only the bank read address, which is used only with a
+read, and ``bypass_slot_q``, which is used only in the next cycle and only with
+a bypass load of bank 2.
+
+A sequential equivalence check of ``sfs_coef_fifo`` alone in Yosys
+(``equiv_make`` and ``equiv_simple -seq 2``, clock gates written as load
+enables, the four macros cut out as ports, ``bank_beat`` and
+``bypass_slot_q`` left unmatched) proved all 7,358 compare points, among them
+every output and macro pin. The same check on the neighbouring change for
+bank 1 (constant 1 becomes 0) leaves 152 points unproven, and the bench
+catches that change, and the one for bank 3, in all eleven runs. A scratch
+change that makes every bank read ignore the wrap into the next beat also
+fails all eleven runs, so the bank path is read at every offset. The change
+for bank 0 (0 becomes 1) is equivalent for the same reason as survivor 1 and
+passes the bench.
+
+Stuck write enable of a plane macro (survivor 16)
+-------------------------------------------------
+
+The stuck enable changes only the scheduler's reads. The macro then also
+writes the packer's write data into the word being read, while the read still
+returns the old word. A word of a half is read once, in its plane's burst, and
+the half is then freed. The next row in that half writes every word before any
+of them is read, and a burst reads only the words of its own row. The word
+that the mutant overwrites is therefore never read again.
+
+A scratch copy of the plane macro model marked each word at a read and counted
+reads of a marked word before its next write. Over the eleven runs the ten
+macros made 53,466 writes and 52,322 reads (5,346 and 5,226 in plane 6), and
+no word was read twice without a write in between. The bench passes with the
+mutant planted. A stuck write enable on a read would only show through a
+second read, which the specification never makes.
+
+Packer word index reset value (survivor 23)
+-------------------------------------------
+
+``word_index`` loads at every lane-cycle and is used only by lane-cycles that
+do not start a row. A core reset clears every valid flag from E1 to E7 at one
+edge and puts the issue unit out of frame, and the issue unit leaves that state
+only with the first lane-cycle of a frame, which carries the row-start flag. So
+the reset value is always replaced before it is used.
+
+A scratch probe in every packer counted the first lane-cycle after each reset.
+Over the eleven runs plane 0 saw 65 of them, all with a row start, and no
+packer saw one without. The bench passes with the mutant in plane 0 alone and
+in all ten packers.
+
+Coverage
+--------
+
+The earlier run reached 847 of 849 lines and 290 of 291 branches. The missing
+ones were the scheduler's choice of a lone row in half 1. ``test=framing`` now
+sends the rows of an odd frame into a slow sink, so that row 1 frees half 1
+while half 0 is still sending, and ends the next frame after one row, which
+leaves a lone row in half 1.
+
+Results
+-------
+
+The last run, ``signoff run signoff/sfs.toml --only
+lock,design,bench,coverage,mutants -j 4``, ended SIGNOFF PARTIAL with all five
+checks passed.
+
+======================= ================ ================
+Figure                  Before           After
+======================= ================ ================
+Mutants, all            27 of 30 (90 %)  27 of 30 (90 %)
+Mutants, control        19 of 20 (95 %)  20 of 20 (100 %)
+Lines                   847 of 849       849 of 849
+Branches                290 of 291       291 of 291
+RTL simulation          1.57 s           1.72 s
+======================= ================ ================
+
+::
+
+  PASS  mutants      2 of 2 items passed, 250 s
+        note: survivor 1 (all): rtl/sfs_coef_fifo.sv:172: bit 0 of a constant inverted in '2'(q) < read_offset' ...
+        note: survivor 16 (all): rtl/sfs_sram_256x256.sv:12: u_backend.g_plane[6].u_packer.write stuck at 1 ...
+        note: survivor 23 (all): rtl/sfs_packer.sv:67: bit 2 of a constant inverted in 'if (reset) begin' ...
+
+Survivor 91 is now caught by ``test=registers,seed=7``, the first run that
+fails. The three survivors above remain, since the sign-off's own proof gave no
+answer on them within its time limit. The mutant draw and the RTL are
+unchanged, and the twelfth run is still free. Poppy ran the four reset runs,
+``test=registers``, ``test=frames`` and ``test=framing``, which pass. The other
+three runs were not run in Poppy, and gate-level simulation was not run for
+this change.
