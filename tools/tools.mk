@@ -14,3 +14,10 @@ synthesize = $(SYNTH_TOOL) tools/synth.tcl -lanes $(1) -threads $(TOOL_THREADS) 
 
 # Layout stage: $(call layout_stage,SCRIPT)
 layout_stage = $(PNR_TOOL) -exit -no_splash -threads $(TOOL_THREADS) $(1)
+
+# Gate-level simulation from X with the kit's cell models and no timing:
+# $(call simulate_gates,TOP), followed by a file list and plusargs
+simulate_gates = $(SIM_TOOL) sim -nospecify --timescale 1ns/1ps --top $(1)
+
+# Simulation of the RTL with the same bench: $(call simulate_rtl,TOP)
+simulate_rtl = $(SIM_TOOL) sim --timescale 1ns/1ps --top $(1)
