@@ -1,13 +1,9 @@
-# Placement of sfs
+# Detailed placement of sfs
 
 source flow/settings.tcl
 source flow/common.tcl
 
-open_stage slices
-
-# Spread the cells by timing and routing demand
-global_placement -timing_driven -routability_driven -density $place_density
-save_stage global_place
+open_stage stitch
 
 # Repair slew, load and fan-out
 # scan_en is held by case analysis in the functional mode, and repair would
@@ -19,6 +15,19 @@ repair_design -case_ports
 detailed_placement
 check_placement -verbose
 save_stage placed
+
+# Write the netlist
+# Taps have no function and no timing view, so the netlist leaves them out.
+set physical_masters {}
+foreach library [[ord::get_db] getLibs] {
+  foreach master [$library getMasters] {
+    if {[$master getType] in {CORE_WELLTAP CORE_SPACER}} {
+      lappend physical_masters [$master getName]
+    }
+  }
+}
+write_verilog -remove_cells $physical_masters $build_dir/placed.v
+puts "stage: wrote $build_dir/placed.v without taps and fillers"
 
 # Report timing at the slow corner
 # Timing takes the derates and uncertainty of the SDC, wires estimated from the
