@@ -138,3 +138,99 @@ set slice_column_pitch 1.728
 # starts near 62% and gains the buffers of placement repair.
 set place_density 0.70
 set placed_utilization_window {0.61 0.66}
+
+# Corners
+# Setup is repaired at the slow corner and hold at the fast corner (FF, 0.77 V,
+# 0 C). The memories' typical view serves both.
+proc fast_libraries {flavours} {
+  string map {_SS_ _FF_} [slow_libraries $flavours]
+}
+
+# Clock tree
+# Both trunks run from the clock pins at the southwest corner north along the
+# west strip and then east to the centre of their sinks, on M6 and M7 at twice
+# the width and spacing. A buffer at the pin drives the whole trunk to the
+# root, since each further stage costs more than the wire it shortens. Every
+# clock cell is SLVT.
+set clock_buffers {BUFx4_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx24_ASAP7_75t_SL}
+set trunk_buffer BUFx24_ASAP7_75t_SL
+set trunk_spacing 400.0
+set trunk_layers M6-M7
+set clock_max_skew 40
+set gate_master ICGx4_ASAP7_75t_SL
+
+# Port buffers
+# Every port that meets logic gets a buffer at its pin before the tree.
+set port_buffer BUFx4_ASAP7_75t_R
+
+# Lane leaves
+# Each slice has a west leaf for the E2 and E3 columns and an east leaf for
+# the rest, in row 14 of the slice, each of the size from the list that
+# clocks both sides alike. A spine of three balanced levels above a
+# buffer in the middle of the array drives them, each buffer in the middle of
+# the slices it serves.
+set lane_leaf_groups {
+  west {e2 e3}
+  east {e4 e5 threshold e6}
+}
+set lane_leaf_row 14
+set lane_leaf_buffers {BUFx12f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx24_ASAP7_75t_SL}
+set spine_buffer BUFx12f_ASAP7_75t_SL
+set spine_fanouts {2 2 2 3}
+
+# Memory leaves
+# Each memory's own leaf buffer hangs on a tree net that leads the clock's
+# mean by 15 to 60 ps, about one buffer, and takes the size from this list
+# that comes nearest to the mean.
+set memory_lead_window {15 60}
+set memory_buffers {BUFx8_ASAP7_75t_SL BUFx4_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL}
+
+# Register clock padding
+# The padding steps in BUFx24 stages, whose delay scales between the corners
+# most nearly as the core tree does (about 8 ps of drift against 23 ps for
+# BUFx4 stages); the last pad is whichever size comes nearest.
+set pad_buffers {BUFx24_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx4_ASAP7_75t_SL}
+
+# Limits that the clock reports hold the trees to, in ps
+set insertion_limit 380
+set skew_limit 60
+set port_window 20
+set balance_window 10
+set lane_spread_limit 5
+
+# Timing repair
+set hold_margin 10
+set slvt_share_limit 0.35
+
+# Global route
+# Every signal layer keeps a quarter of its tracks for the detailed router,
+# as the kit's own script does.
+set route_adjustments {M2 0.25 M3 0.25 M4 0.25 M5 0.25 M6 0.25 M7 0.25}
+
+# Extraction
+set extraction_rules $platform_dir/rcx_patterns.rules
+
+# ECO
+# Setup is repaired on the extracted wires with 10 ps in hand for the
+# difference between this extraction and the sign-off one.
+set eco_setup_margin 10
+
+# Lane levelling
+# The lanes' worst setup slacks must agree within 20 ps on the routed design;
+# the ECO aims at 15 ps, for the difference between extractions.
+set lane_level_window 15
+set lane_level_rounds 30
+set lane_level_passes 6
+
+# Finish
+# Filler cells of every flavour close the gaps in the rows, so that each gap
+# takes the implant of its neighbours. Decaps are left out, since cells added
+# after routing must not touch the wires.
+set filler_cells [concat {*}[lmap flavour $vt_layout { list FILLER_ASAP7_75t_$flavour FILLERxp5_ASAP7_75t_$flavour }]]
+set netlist_skipped_cells {FILLER* TAPCELL*}
+
+# GDS
+# The kit's memories have no layout and stay empty cells in the GDS.
+set gds_cells [lmap flavour $vt_layout { string cat $platform_dir/gds/asap7sc7p5t_28_${flavour}_220121a.gds }]
+set gds_tech $platform_dir/KLayout/asap7.lyt
+set gds_allow_empty {^fakeram}

@@ -1,0 +1,390 @@
+# Clock and timing procedures
+
+# Open a stage at the slow and the fast corner
+# The memories have a typical view only, which serves both corners. Once the
+# tree is built, SLVT is free to use.
+proc open_stage_corners {previous tree_built} {
+  global build_dir vt_layout macro_libraries dont_use_cells
+  set_mode func
+  define_corners slow fast
+  foreach file [concat [slow_libraries $vt_layout] $macro_libraries] {
+    read_liberty -corner slow $file
+  }
+  foreach file [concat [fast_libraries $vt_layout] $macro_libraries] {
+    read_liberty -corner fast $file
+  }
+  read_db $build_dir/$previous.odb
+  set ::clock_tree_built $tree_built
+  source $::platform_dir/setRC.tcl
+  read_constraints
+  if {$tree_built} {
+    set_dont_use [get_lib_cells $dont_use_cells]
+  } else {
+    bar_cells
+  }
+  puts "stage: opened $build_dir/$previous.odb at the slow and fast corners"
+}
+
+# Read the constraints of both modes
+# Scan shift is timed beside the functional mode, at both corners, so that
+# every hold repair also covers the scan inputs and the hops of the chains.
+# Commands that name no scene stay with the functional mode.
+proc read_constraints {} {
+  global vt_layout macro_libraries
+  set_mode func
+  read_sdc constraints/sfs_func.sdc
+  read_sdc -mode shift constraints/sfs_shift.sdc
+  if {"shift_slow" ni [lmap scene [sta::scenes] { $scene name }]} {
+    define_scene shift_slow -mode shift -liberty [concat [slow_libraries $vt_layout] $macro_libraries]
+    define_scene shift_fast -mode shift -liberty [concat [fast_libraries $vt_layout] $macro_libraries]
+  }
+  set_mode func
+}
+
+# Repair slew, load and fan-out, the scan enable included
+# scan_en is constant under case analysis in both modes, so repair would leave
+# its tree alone, while sign-off holds every pin of it to the slew limit. The
+# case analysis is lifted for the repair, and the constraints are read again.
+proc repair_limits {} {
+  unset_case_analysis [get_ports scan_en]
+  repair_design
+  read_constraints
+}
+
+# Convert the timer's seconds to picoseconds
+proc ps {seconds} {
+  expr {$seconds * 1e12}
+}
+
+# Find the sinks of a clock
+# Every register and memory clock pin counts; clock gates pass the clock on and
+# are left out.
+proc clock_sinks {clock} {
+  set sinks {}
+  foreach pin [all_registers -clock $clock -clock_pins] {
+    if {![string match ICG* [get_property [get_cells -of_objects $pin] ref_name]]} {
+      lappend sinks $pin
+    }
+  }
+  return $sinks
+}
+
+# Read the rising arrival at a clock pin, midway between early and late
+proc clock_arrival {pin clock corner} {
+  with_output_to_variable text {report_arrival -scene $corner -digits 3 $pin}
+  if {![regexp "\\($clock \\^\\) r (\[-0-9.\]+):(\[-0-9.\]+)" $text -> early late]} {
+    error "timing: no rising arrival of $clock at [get_full_name $pin]"
+  }
+  expr {($early + $late) / 2.0}
+}
+
+# Gather arrivals of a clock's sinks at one corner
+proc clock_arrivals {clock corner {pins {}}} {
+  if {![llength $pins]} {
+    set pins [clock_sinks $clock]
+  }
+  set arrivals [dict create]
+  foreach pin $pins {
+    dict set arrivals [get_full_name $pin] [clock_arrival $pin $clock $corner]
+  }
+  return $arrivals
+}
+
+proc mean {values} {
+  expr {[tcl::mathop::+ {*}$values] / double([llength $values])}
+}
+
+# Find the clock pin of a register or memory
+proc clock_pin {inst} {
+  foreach pin [get_pins -of_objects $inst] {
+    if {[get_property $pin lib_pin_name] in {CLK clk}} {
+      return $pin
+    }
+  }
+  error "timing: [get_full_name $inst] has no clock pin"
+}
+
+# Find the registers on port paths
+# Clock, scan and scan enable ports are left out, since their paths are
+# either the clock itself, held by case analysis or false in this mode.
+proc port_registers {clock} {
+  set inputs [get_ports -quiet -filter "direction == input" {s_pix_* s_coef_* m_pln_* s_axil_* rst_core_n rst_reg_n}]
+  set outputs [get_ports -quiet -filter "direction == output" {s_pix_* s_coef_* m_pln_* s_axil_*}]
+  set clocked [dict create]
+  foreach inst [all_registers -clock $clock -cells] {
+    dict set clocked [get_full_name $inst] 1
+  }
+  set found [dict create]
+  foreach pin [concat [get_fanout -from $inputs -endpoints_only] [get_fanin -to $outputs -startpoints_only]] {
+    set inst [get_cells -of_objects $pin]
+    if {[dict exists $clocked [get_full_name $inst]]} {
+      dict set found [get_full_name $inst] $inst
+    }
+  }
+  return [lmap inst [dict values $found] { clock_pin $inst }]
+}
+
+# Find the core registers that exchange data with the register clock
+proc crossing_registers {} {
+  set core [dict create]
+  foreach inst [all_registers -clock clk_core -cells] {
+    dict set core [get_full_name $inst] 1
+  }
+  set found [dict create]
+  set ends [get_fanout -from [all_registers -clock clk_reg -output_pins] -endpoints_only]
+  set starts [get_fanin -to [all_registers -clock clk_reg -data_pins] -startpoints_only]
+  foreach pin [concat $ends $starts] {
+    set inst [get_cells -of_objects $pin]
+    if {[dict exists $core [get_full_name $inst]]} {
+      dict set found [get_full_name $inst] $inst
+    }
+  }
+  return [lmap inst [dict values $found] { clock_pin $inst }]
+}
+
+# Find the lane registers of one stage in every lane
+proc lane_stage_pins {stage} {
+  set pins [dict create]
+  foreach inst [[ord::get_db_block] getInsts] {
+    set name [string map {\\ {}} [$inst getName]]
+    if {[regexp "g_lane\\\[(\\d+)\\\]\\.u_lane\[./\]${stage}_" $name -> lane] && [[$inst getMaster] isSequential]} {
+      dict lappend pins $lane [clock_pin [get_cells [$inst getName]]]
+    }
+  }
+  return $pins
+}
+
+# Report the clock trees
+# Insertion and skew count registers and memories, midway between early and
+# late arrival. The lane figure is the spread across lanes of the mean E3
+# arrival less the mean E2 arrival of each lane.
+proc report_clocks {stage} {
+  global insertion_limit skew_limit port_window lane_spread_limit balance_window
+  set e2 [lane_stage_pins e2]
+  set e3 [lane_stage_pins e3]
+  set crossing [crossing_registers]
+  set figures [dict create]
+  foreach corner {slow fast} {
+    foreach clock {clk_core clk_reg} {
+      set arrivals [clock_arrivals $clock $corner]
+      set values [dict values $arrivals]
+      set low [tcl::mathfunc::min {*}$values]
+      set high [tcl::mathfunc::max {*}$values]
+      set average [mean $values]
+      dict set figures $clock $corner $average
+      set verdict [expr {$high <= $insertion_limit && $high - $low <= $skew_limit ? "pass" : "FAIL"}]
+      puts [format "%s: %s %s %d sinks, insertion %.1f to %.1f ps, mean %.1f, skew %.1f ps (limits %g and %g): %s" \
+        $stage $clock $corner [llength $values] $low $high $average [expr {$high - $low}] $insertion_limit $skew_limit $verdict]
+      set worst 0.0
+      set worst_pin ""
+      set ports [port_registers $clock]
+      foreach {pin time} [clock_arrivals $clock $corner $ports] {
+        if {abs($time - $average) > abs($worst)} {
+          set worst [expr {$time - $average}]
+          set worst_pin $pin
+        }
+      }
+      set verdict [expr {abs($worst) <= $port_window ? "pass" : "FAIL"}]
+      puts [format "%s: %s %s %d port registers, farthest %+.1f ps from the mean at %s (window %g): %s" \
+        $stage $clock $corner [llength $ports] $worst $worst_pin $port_window $verdict]
+    }
+    set reg_mean [dict get $figures clk_reg $corner]
+    set core_mean [mean [dict values [clock_arrivals clk_core $corner $crossing]]]
+    set offset [expr {$reg_mean - $core_mean}]
+    set verdict [expr {abs($offset) <= $balance_window ? "pass" : "FAIL"}]
+    puts [format "%s: %s clk_reg mean %.1f ps against %.1f ps at %d core registers beside the register file, %+.1f ps (window %g): %s" \
+      $stage $corner $reg_mean $core_mean [llength $crossing] $offset $balance_window $verdict]
+    set differences {}
+    dict for {lane pins} $e2 {
+      set early [mean [dict values [clock_arrivals clk_core $corner $pins]]]
+      set late [mean [dict values [clock_arrivals clk_core $corner [dict get $e3 $lane]]]]
+      lappend differences [expr {$late - $early}]
+    }
+    set spread [expr {[tcl::mathfunc::max {*}$differences] - [tcl::mathfunc::min {*}$differences]}]
+    set verdict [expr {$spread <= $lane_spread_limit ? "pass" : "FAIL"}]
+    puts [format "%s: %s lane E3 less E2 arrival %.1f to %.1f ps over %d lanes, spread %.2f ps (limit %g): %s" \
+      $stage $corner [tcl::mathfunc::min {*}$differences] [tcl::mathfunc::max {*}$differences] \
+      [llength $differences] $spread $lane_spread_limit $verdict]
+  }
+}
+
+# Report slack, area and threshold flavours
+proc report_timing_area {stage} {
+  global build_dir
+  foreach corner {slow fast shift_slow shift_fast} {
+    set scene [sta::find_scene $corner]
+    puts [format "%s: %s setup WNS %.1f ps, TNS %.1f ps, hold WNS %.1f ps" $stage $corner \
+      [ps [sta::worst_slack_scene $scene max]] [ps [sta::total_negative_slack_scene_cmd $scene max]] \
+      [ps [sta::worst_slack_scene $scene min]]]
+  }
+  with_output_to_variable text report_design_area
+  puts "$stage: [string trim $text]"
+  set cells 0
+  set slvt 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] || [$master getType] in {CORE_WELLTAP CORE_SPACER}} {
+      continue
+    }
+    incr cells
+    if {[string match *_ASAP7_75t_SL [$master getName]]} {
+      incr slvt
+    }
+  }
+  set share [expr {double($slvt) / $cells}]
+  puts [format "%s: %d cells, %d SLVT (%.1f%%, limit %g%%): %s" $stage $cells $slvt [expr {100.0 * $share}] \
+    [expr {100.0 * $::slvt_share_limit}] [expr {$share <= $::slvt_share_limit ? "pass" : "FAIL"}]]
+  report_checks -path_delay max -scenes slow -group_path_count 5 -fields {slew capacitance fanout} -digits 1 > $build_dir/${stage}_setup.rpt
+  report_checks -path_delay min -scenes {fast shift_fast} -group_path_count 5 -fields {slew capacitance fanout} -digits 1 > $build_dir/${stage}_hold.rpt
+  report_checks -path_delay max -scenes slow -group_path_count 50 -format end > $build_dir/${stage}_setup_ends.rpt
+  report_check_types -max_slew -max_capacitance -max_fanout -violators > $build_dir/${stage}_limits.rpt
+}
+
+# Extract the routed wires for every corner and mode
+# The kit has one set of rules; each scene reads the same SPEF, so that none
+# keeps estimated wires.
+proc extract_corners {stage} {
+  global build_dir extraction_rules
+  extract_parasitics -ext_model_file $extraction_rules
+  write_spef $build_dir/$stage.spef
+  foreach scene [sta::scenes] {
+    read_spef -corner [$scene name] $build_dir/$stage.spef
+  }
+  puts "$stage: extracted $build_dir/$stage.spef for every corner and mode"
+}
+
+# Find the one load of a net, if it has only one
+proc single_load {net} {
+  set loads [lmap pin [$net getITerms] { if {[$pin isOutputSignal]} continue; $pin getInst }]
+  if {[llength $loads] == 1} {
+    return [lindex $loads 0]
+  }
+}
+
+# Follow a clock's trunk from its pin
+# Returns the nets from the buffer at the pin to the root, and the padding
+# buffers on the way.
+proc trunk_chain {clock} {
+  set net [[[single_load [[[ord::get_db_block] findBTerm $clock] getNet]] findITerm Y] getNet]
+  set nets [list $net]
+  set pads {}
+  while {[set load [single_load $net]] ne "" && [string match ${clock}_pad_* [$load getName]]} {
+    lappend pads $load
+    set net [[$load findITerm Y] getNet]
+    lappend nets $net
+  }
+  list $nets $pads
+}
+
+# Route the trunks wide on the upper layers
+# Every net from the buffer at each clock pin up to the root, through the
+# padding, gets twice the width and spacing; where the tool can hold a net to
+# some layers, the trunk nets keep to M6 and M7.
+proc rule_trunks {} {
+  global trunk_layers
+  set ::trunk_nets {}
+  foreach clock {clk_core clk_reg} {
+    set nets [lindex [trunk_chain $clock] 0]
+    foreach net $nets {
+      assign_ndr -ndr clock_trunk -net [$net getName]
+      lappend ::trunk_nets [$net getName]
+    }
+    puts "clocks: $clock trunk of [llength $nets] nets at twice the width and spacing"
+  }
+  run_hooks trunk_layers
+}
+
+# Measure the register clock against the core registers that trade with it
+proc clock_gap {corner crossing} {
+  expr {[mean [dict values [clock_arrivals clk_reg $corner]]] - [mean [dict values [clock_arrivals clk_core $corner $crossing]]]}
+}
+
+# Take the last pad out of the register clock's trunk
+proc remove_pad {pad} {
+  set input [[$pad findITerm A] getNet]
+  set output [[$pad findITerm Y] getNet]
+  set driver [$input getFirstOutput]
+  $driver disconnect
+  odb::dbInst_destroy $pad
+  $driver connect $output
+  odb::dbNet_destroy $input
+}
+
+# Balance the register clock to the core clock
+# The register file's paths are timed against the core registers that trade
+# data with it, whose tree is far deeper, so the register clock's trunk is
+# padded with buffers stacked at its end, just ahead of the clk_reg root and
+# its copies. Pads come out while the register clock is late at the slow
+# corner and go in while it is early; the last one is then sized from
+# pad_buffers, or taken out, to come nearest at both corners. The refresh
+# command brings the parasitics up to date after each change.
+proc balance_register_clock {stage refresh} {
+  global pad_buffers
+  set block [ord::get_db_block]
+  set crossing [crossing_registers]
+  lassign [trunk_chain clk_reg] nets pads
+  set feed [lindex $nets end]
+  set driver [[[lindex $nets 0] getFirstOutput] getInst]
+  unset_dont_touch [get_cells [lmap inst [concat $driver $pads] { $inst getName }]]
+  set start [clock_gap slow $crossing]
+  while {[clock_gap slow $crossing] > 0 && [llength $pads]} {
+    remove_pad [lindex $pads end]
+    set pads [lrange $pads 0 end-1]
+    eval $refresh
+  }
+  set before [list [clock_gap slow $crossing] [clock_gap fast $crossing]]
+  set added 0
+  set root [lindex [lmap pin [$feed getITerms] { if {[$pin isOutputSignal]} continue; $pin getInst }] 0]
+  lassign [$root getLocation] x y
+  while {[clock_gap slow $crossing] < 0} {
+    set before [list [clock_gap slow $crossing] [clock_gap fast $crossing]]
+    set name clk_reg_pad_${stage}_$added
+    set pad [insert_buffer -buffer_cell [lindex $pad_buffers 0] -net [get_nets [$feed getName]] \
+      -location [list [microns $x] [microns $y]] -buffer_name $name -net_name ${name}_clock]
+    lappend pads [$block findInst [get_full_name $pad]]
+    incr added
+    eval $refresh
+  }
+  if {[llength $pads]} {
+    set last [lindex $pads end]
+    set choices [list [list [expr {max(abs([lindex $before 0]), abs([lindex $before 1]))}] none]]
+    foreach master $pad_buffers {
+      $last swapMaster [[ord::get_db] findMaster $master]
+      eval $refresh
+      lappend choices [list [expr {max(abs([clock_gap slow $crossing]), abs([clock_gap fast $crossing]))}] $master]
+    }
+    set master [lindex [lsort -real -index 0 $choices] 0 1]
+    if {$master eq "none"} {
+      remove_pad $last
+      set pads [lrange $pads 0 end-1]
+    } else {
+      $last swapMaster [[ord::get_db] findMaster $master]
+    }
+    eval $refresh
+  }
+  set_dont_touch [get_cells [lmap inst [concat $driver $pads] { $inst getName }]]
+  puts [format "%s: clk_reg %+.1f ps from the core registers beside the register file, now %d pads and %+.1f ps at the slow and %+.1f ps at the fast corner" \
+    $stage $start [llength $pads] [clock_gap slow $crossing] [clock_gap fast $crossing]]
+}
+
+# Count the entries of a router's report
+proc report_entries {file} {
+  set entries 0
+  set channel [open $file]
+  while {[gets $channel line] >= 0} {
+    if {[string match "violation type:*" $line]} {
+      incr entries
+    }
+  }
+  close $channel
+  return $entries
+}
+
+# Run the tool's own commands for a step, where the tool has any
+# A hook runs inside this procedure and reads the flow's variables as globals.
+proc run_hooks {step} {
+  set hook tools/hooks/$step.tcl
+  if {[file exists $hook]} {
+    source $hook
+  }
+}
