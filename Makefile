@@ -54,11 +54,17 @@ $(BUILD)/slices.odb: $(BUILD)/scan.odb
 $(BUILD)/%.odb: flow/%.tcl $(SETTINGS)
 	$(call TIME,$*) $(call layout_stage,flow/$*.tcl) 2>&1 | tee $(BUILD)/$*.log | $(PROGRESS)
 
-# Global and detailed placement
+# Global placement, scan stitching and detailed placement
 place: $(BUILD)/placed.odb doc/images/sfs_placed.png
 
-$(BUILD)/placed.odb: $(BUILD)/slices.odb flow/place.tcl $(SETTINGS)
+$(BUILD)/global_place.odb: $(BUILD)/slices.odb
+$(BUILD)/stitch.odb: $(BUILD)/global_place.odb
+
+$(BUILD)/placed.odb: $(BUILD)/stitch.odb flow/place.tcl $(SETTINGS)
 	$(call TIME,place) $(call layout_stage,flow/place.tcl) 2>&1 | tee $(BUILD)/place.log | $(PROGRESS)
+
+$(BUILD)/placed.def $(BUILD)/placed.v: $(BUILD)/placed.odb ;
+$(BUILD)/scan_chains.txt $(BUILD)/scan_order.txt: $(BUILD)/stitch.odb ;
 
 # Layout picture, drawn by OpenROAD from the DEF
 picture: doc/images/sfs_placed.png
@@ -77,3 +83,200 @@ check-floorplan-selftest: $(BUILD)/placed.odb
 
 clean-flow:
 	rm -rf $(BUILD)
+
+# ---------------------------------------------------------------------------
+# Scan, reset and netlist checks
+# ---------------------------------------------------------------------------
+
+include tools/equiv.mk
+
+SCAN_NETLIST ?= $(firstword $(wildcard $(BUILD)/final.v) $(BUILD)/placed.v)
+SLVT_NETLIST ?= $(SCAN_NETLIST)
+
+.PHONY: scan-sim scan-sim-selftest four-state four-state-selftest check-slvt check-slvt-selftest
+
+# Shift a pattern through every chain of the last netlist
+scan-sim: $(SCAN_NETLIST) $(BUILD)/scan_chains.txt $(BUILD)/scan_order.txt
+	$(TCLSH) scripts/scan_shift.tcl -netlist $(SCAN_NETLIST) -chains $(BUILD)/scan_chains.txt \
+		-order $(BUILD)/scan_order.txt -work $(BUILD)/scan_shift -simulator "$(call simulate_gates,scan_shift_bench)"
+
+# The shift test must fail each broken copy of the netlist
+scan-sim-selftest: $(SCAN_NETLIST) $(BUILD)/scan_chains.txt $(BUILD)/scan_order.txt
+	@for case in tests/cases/scan_shift/*.txt; do \
+		name=$$(basename $$case .txt); \
+		echo "scan-sim-selftest: $$case"; \
+		if $(TCLSH) scripts/scan_shift.tcl -netlist $(SCAN_NETLIST) -chains $(BUILD)/scan_chains.txt \
+			-order $(BUILD)/scan_order.txt -work $(BUILD)/scan_shift_$$name -break $$case \
+			-simulator "$(call simulate_gates,scan_shift_bench)" > $(BUILD)/scan_shift_$$name.log 2>&1; then \
+			echo "scan-sim-selftest: FAIL the shift test passed $$case"; exit 1; \
+		fi; \
+		grep "FAIL" $(BUILD)/scan_shift_$$name.log | sed 's/^/  /'; \
+	done; echo "scan-sim-selftest: every broken netlist failed"
+
+# Reset from X and check the control outputs, on the RTL and the synthesized netlist
+four-state: $(BUILD)/synth.v
+	$(TCLSH) scripts/four_state.tcl -rtl design.json -work $(BUILD)/four_state_rtl -simulator "$(call simulate_rtl,four_state_bench)"
+	$(TCLSH) scripts/four_state.tcl -netlist $(BUILD)/synth.v -work $(BUILD)/four_state_synth -simulator "$(call simulate_gates,four_state_bench)"
+
+# The four-state test must fail each damaged copy of the netlist
+four-state-selftest: $(BUILD)/synth.v
+	@for case in tests/cases/four_state/*.txt; do \
+		name=$$(basename $$case .txt); \
+		echo "four-state-selftest: $$case"; \
+		if $(TCLSH) scripts/four_state.tcl -netlist $(BUILD)/synth.v -work $(BUILD)/four_state_$$name -break $$case \
+			-simulator "$(call simulate_gates,four_state_bench)" > $(BUILD)/four_state_$$name.log 2>&1; then \
+			echo "four-state-selftest: FAIL the four-state test passed $$case"; exit 1; \
+		fi; \
+		grep "FAIL" $(BUILD)/four_state_$$name.log | head -5 | sed 's/^/  /'; \
+	done; echo "four-state-selftest: every damaged netlist failed"
+
+# Share of SLVT cells in the last netlist
+check-slvt: $(SLVT_NETLIST)
+	$(TCLSH) scripts/check_slvt.tcl $(SLVT_NETLIST)
+
+# The share check must fail each netlist over the limit
+check-slvt-selftest:
+	@for case in tests/cases/check_slvt/*; do \
+		echo "check-slvt-selftest: $$case"; \
+		if $(TCLSH) scripts/check_slvt.tcl $$case > $(BUILD)/check_slvt_case.log 2>&1; then \
+			echo "check-slvt-selftest: FAIL the share check passed $$case"; exit 1; \
+		fi; \
+		grep "FAIL" $(BUILD)/check_slvt_case.log | sed 's/^/  /'; \
+	done; echo "check-slvt-selftest: every case failed"
+
+# ---------------------------------------------------------------------------
+# Clock trees, routing, ECO, finish and GDS
+# ---------------------------------------------------------------------------
+
+KLAYOUT ?= klayout
+BACKEND_SETTINGS := $(SETTINGS) flow/timing.tcl $(wildcard tools/hooks/*.tcl)
+
+# Time each stage with its peak memory, and show the stage reports
+STAGE_TIME = /usr/bin/time -f "runtime: %e s, peak memory: %M KB" -o $(BUILD)/$(1).runtime
+STAGE_PROGRESS = awk '/^[a-z_]+: |ERROR|^Error|GRT-9011/ { print; fflush() }'
+layout_backend = $(call STAGE_TIME,$(1)) $(call layout_stage,flow/$(2).tcl) 2>&1 | tee $(BUILD)/$(1).log | $(STAGE_PROGRESS)
+
+.PHONY: cts groute route eco finish gds
+
+all: gds
+
+# Clock trees, repaired at both corners
+cts: $(BUILD)/cts.odb
+
+$(BUILD)/cts.odb: $(BUILD)/placed.odb flow/cts.tcl $(BACKEND_SETTINGS)
+	$(call layout_backend,cts,cts)
+
+# Global route, repaired on the routed estimate
+groute: $(BUILD)/groute.odb
+
+$(BUILD)/groute.odb: $(BUILD)/cts.odb flow/route.tcl $(BACKEND_SETTINGS)
+	$(call layout_backend,groute,route)
+
+# Detailed route
+route: $(BUILD)/routed.odb
+
+$(BUILD)/routed.odb: $(BUILD)/groute.odb flow/detail_route.tcl $(BACKEND_SETTINGS)
+	$(call layout_backend,routed,detail_route)
+
+# Timing ECO on the extracted wires
+eco: $(BUILD)/eco.odb
+
+$(BUILD)/eco.odb: $(BUILD)/routed.odb flow/eco.tcl $(BACKEND_SETTINGS)
+	$(call layout_backend,eco,eco)
+
+# Fill, final checks, netlist and extraction
+finish: $(BUILD)/final.odb
+
+$(BUILD)/final.odb: $(BUILD)/eco.odb flow/finish.tcl $(BACKEND_SETTINGS)
+	$(call layout_backend,final,finish)
+
+$(BUILD)/final.def $(BUILD)/final.v $(BUILD)/final.spef: $(BUILD)/final.odb ;
+
+# GDS merge of the final DEF with the cells' layouts
+gds: $(BUILD)/final.gds
+
+$(BUILD)/final.gds: $(BUILD)/final.odb flow/gds.py flow/settings.tcl
+	$(call STAGE_TIME,gds) $(KLAYOUT) -zz -r flow/gds.py -rd def_file=$(BUILD)/final.def -rd gds_file=$@ 2>&1 \
+		| tee $(BUILD)/gds.log | $(STAGE_PROGRESS)
+
+# ---------------------------------------------------------------------------
+# Lane slice results
+# ---------------------------------------------------------------------------
+
+# Both slice results are measured on one routed database and its own
+# extraction. To judge what sign-off judged, point the database at the DEF and
+# the parasitics at the slow-corner SPEF that it exported, for example
+# SLICES_DATABASE=build/signoff/sfs/layout/final.def
+# SLICES_PARASITICS=build/signoff/sfs/parasitics/SS.spef. The database is
+# never rebuilt here.
+SLICES_DATABASE ?= $(BUILD)/final.odb
+SLICES_DEF ?= $(BUILD)/final.def
+SLICES_PARASITICS ?= $(BUILD)/final.spef
+SLICES_CONSTRAINTS ?= constraints/sfs_func.sdc
+SLICES_WORK ?= build/slices
+
+.PHONY: check-slices check-slices-selftest
+
+check-slices check-slices-selftest: TOOL_THREADS = 4
+
+# Registers on their sites and lane slack spread
+check-slices:
+	@mkdir -p $(SLICES_WORK)
+	SLICES_DATABASE=$(SLICES_DATABASE) SLICES_PARASITICS=$(SLICES_PARASITICS) SLICES_CONSTRAINTS=$(SLICES_CONSTRAINTS) \
+		$(call layout_stage,scripts/check_slices.tcl) 2>&1 | tee $(SLICES_WORK)/check_slices.log
+	@grep -q '^check_slices: PASS$$' $(SLICES_WORK)/check_slices.log
+
+# The check must fail a moved register, a late lane and missing parasitics
+check-slices-selftest:
+	@mkdir -p $(SLICES_WORK)
+	$(TCLSH) scripts/check_slices_selftest.tcl -layout "$(call layout_stage,)" -def $(SLICES_DEF) \
+		-parasitics $(SLICES_PARASITICS) -constraints $(SLICES_CONSTRAINTS) -cases tests/cases/check_slices -work $(SLICES_WORK)
+
+# ---------------------------------------------------------------------------
+# Final stage report, sign-off and continuous integration
+# ---------------------------------------------------------------------------
+
+SIGNOFF ?= signoff
+SIGNOFF_CONFIG := signoff/sfs.toml
+CI_SIGNOFF_CHECKS ?= lock,design,bench,coverage,mutants
+
+.PHONY: bench check-flow check-flow-selftest ci ci-signoff ci-early ci-checks signoff signoff-command own-checks
+
+# Every bench run in the simulator, outside the sign-off command
+bench:
+	tools/run_bench.sh --simulator verilator --jobs 4
+
+# Slack, clock and cell figures of the finished layout against their limits
+check-flow: $(BUILD)/final.odb
+	$(TCLSH) scripts/check_flow.tcl $(BUILD)/final.log signoff/pending
+
+# The report check must fail a report with a setup miss and clock misses
+check-flow-selftest:
+	@if $(TCLSH) scripts/check_flow.tcl tests/cases/check_flow/missed_final.log signoff/pending > build/check_flow_case.log 2>&1; then \
+		echo "check-flow-selftest: FAIL the report check passed tests/cases/check_flow/missed_final.log"; exit 1; \
+	fi; grep FAIL build/check_flow_case.log | sed 's/^/  /'; echo "check-flow-selftest: the damaged report failed"
+
+# Function, the flow to GDS with its own checks, and the early sign-off
+ci: ci-signoff gds ci-checks ci-early
+
+ci-signoff:
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only $(CI_SIGNOFF_CHECKS) -j 8
+
+ci-checks: gds
+	$(MAKE) check-flow check-flow-selftest check-floorplan check-floorplan-selftest \
+		scan-sim scan-sim-selftest check-slvt check-slvt-selftest check-slices equiv
+
+ci-early: $(BUILD)/placed.odb
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) --early $(BUILD)/placed.def -j 8
+
+# Whole sign-off from a clean build, then the project's own checks
+signoff: gds
+	$(MAKE) signoff-command
+	$(MAKE) own-checks
+
+signoff-command:
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j 4
+
+own-checks:
+	$(MAKE) -k check-flow check-floorplan scan-sim four-state check-slvt equiv check-slices \
+		SLICES_DATABASE=build/signoff/sfs/layout/final.def SLICES_PARASITICS=build/signoff/sfs/parasitics/SS.spef
