@@ -73,6 +73,13 @@ doc/images/sfs_placed.png: $(BUILD)/placed.odb flow/picture.tcl
 	@mkdir -p doc/images
 	QT_QPA_PLATFORM=offscreen $(OPENROAD) -no_splash -gui flow/picture.tcl 2>&1 | tee $(BUILD)/picture.log | $(PROGRESS)
 
+# Final layout picture
+picture-final: doc/images/sfs_final.png
+
+doc/images/sfs_final.png: $(BUILD)/final.odb flow/picture.tcl
+	@mkdir -p doc/images
+	PICTURE_STAGE=final QT_QPA_PLATFORM=offscreen $(OPENROAD) -no_splash -gui flow/picture.tcl 2>&1 | tee $(BUILD)/picture_final.log | $(PROGRESS)
+
 # Floorplan and scan target check
 check-floorplan: $(BUILD)/placed.odb
 	$(TCLSH) scripts/check_floorplan.tcl -def $(BUILD)/placed.def -settings flow/settings.tcl
@@ -193,7 +200,7 @@ $(BUILD)/final.odb: $(BUILD)/eco.odb flow/finish.tcl $(BACKEND_SETTINGS)
 $(BUILD)/final.def $(BUILD)/final.v $(BUILD)/final.spef: $(BUILD)/final.odb ;
 
 # GDS merge of the final DEF with the cells' layouts
-gds: $(BUILD)/final.gds
+gds: $(BUILD)/final.gds doc/images/sfs_final.png
 
 $(BUILD)/final.gds: $(BUILD)/final.odb flow/gds.py flow/settings.tcl
 	$(call STAGE_TIME,gds) $(KLAYOUT) -zz -r flow/gds.py -rd def_file=$(BUILD)/final.def -rd gds_file=$@ 2>&1 \

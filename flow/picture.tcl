@@ -1,14 +1,19 @@
-# Placement picture of sfs
+# Layout picture of sfs
 
 source flow/settings.tcl
 source flow/common.tcl
 
-# Read the placed layout
+# Read the placed or the final layout
+set stage placed
+if {[info exists ::env(PICTURE_STAGE)]} {
+  set stage $::env(PICTURE_STAGE)
+}
+set image [file normalize doc/images/sfs_$stage.png]
 read_lef $tech_lef
 foreach file [concat [cell_lefs $vt_layout] $macro_lefs] {
   read_lef $file
 }
-read_def $build_dir/placed.def
+read_def $build_dir/$stage.def
 
 # Show cells, macros, pins and blockages without the grid
 gui::set_display_controls "*" visible false
@@ -24,6 +29,6 @@ gui::set_display_controls "Misc/Scale bar" visible true
 # The offscreen viewer has no size of its own, so the area is given.
 set die [[ord::get_db_block] getDieArea]
 set area [list 0 0 [microns [$die xMax]] [microns [$die yMax]]]
-save_image -area $area -width 1600 [file normalize doc/images/sfs_placed.png]
-puts "picture: wrote doc/images/sfs_placed.png"
+save_image -area $area -width 1600 $image
+puts "picture: wrote $image"
 exit
