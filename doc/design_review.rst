@@ -25,15 +25,15 @@ Figures marked modelled came from small cycle models of the plan, not from the R
      - A tag per half (row index, start plane, frame parity, row length), written at the row's
        first lane-cycle and used alone by the scheduler and the sideband. Settings are copied
        and f steps at the first lane-cycle of a frame.
-     - ``test=settings``
+     - ``test=frames``
    * - R2
      - Each word needs one write and one read of a single-port bank, so four banks of eight words
        pass at most 16 words per cycle and a row takes 1,442 cycles instead of 960 (modelled).
      - serious
      - A bypass register from the staging buffer to E1 when the banks hold no older words, with
        the same latency.
-     - ``test=workload`` (DMA keeping pace), ``test=dma_ahead`` (bank path), assertion
-       ``latency`` on both paths
+     - ``test=workload`` (DMA keeping pace), ``test=frames`` (DMA far ahead, bank path), the
+       ``latency`` assertions on both paths in every run
    * - R3
      - Output and input overlap only during the second row of a pair, so a sink that accepts 40%
        of cycles gives about 2,850 cycles per row (modelled), over the line time.
@@ -78,8 +78,8 @@ Figures marked modelled came from small cycle models of the plan, not from the R
      - serious
      - Slices of 28 rows (7.56 um), with stages folded into sub-columns, bit i in sub-column
        i div 28 and row i mod 28.
-     - ``scripts/check_floorplan``, registers on site after routing by ``scripts/check_slices``
-       (not written yet)
+     - ``scripts/check_floorplan`` after placement, registers on site after routing by
+       ``scripts/check_slices``
    * - R9
      - The tree builder can put one lane's E2 and E3 columns on one leaf buffer and the next
        lane's on two leaves 25 ps apart, a spread within the 60 ps skew limit that breaks the
@@ -87,23 +87,24 @@ Figures marked modelled came from small cycle models of the plan, not from the R
      - serious
      - Scripted leaf buffers at the same place in every slice on one balanced spine, and a check
        that the E3 minus E2 arrival agrees across lanes within 5 ps.
-     - ``scripts/check_clocks`` (not written yet), lane slack spread by
-       ``scripts/check_slices`` (not written yet)
+     - The clock report of the finish stage (E3 minus E2 spread 0.92 ps), held to its limit by
+       ``scripts/check_flow``, and the lane slack spread by ``scripts/check_slices``
    * - R10
      - Because the scan flip-flop has only QN, stitching by location adds about 3 fF to a
        multiplier input register in some lanes and not in others, about 18 ps at SS in LVT.
      - serious
      - One fixed stitch order in every slice, with every hop between columns or slices leaving
        from a register off the multiplier path.
-     - Chains by ``scripts/check_floorplan``, lane slack spread after stitching and routing by
-       ``scripts/check_slices`` (not written yet)
+     - Chains by ``scripts/scan_shift``, lane slack spread after stitching and routing by
+       ``scripts/check_slices``
    * - R11
      - Sign-off holds port-path registers within 37 ps (5% of the period) or 30 ps of the mean
        arrival, and a 0 to 55 ps spread that meets the skew limit puts the west input and east
        output registers, farthest from the root, about 35 ps out.
      - serious
      - A check at the clock tree stage of a 20 ps window for port registers at SS and FF.
-     - ``scripts/check_clocks`` (not written yet), the clocks check of the sign-off run
+     - The clock report of the finish stage at SS and FF, held by ``scripts/check_flow``, and
+       the clocks check of the sign-off run
    * - R12
      - The next row issues while the last five lane-cycles of a row are in E1 to E5, so a
        threshold switched once per row dithers 120 subpixels per row with the wrong Bayer row,
@@ -112,12 +113,12 @@ Figures marked modelled came from small cycle models of the plan, not from the R
      - A 6-bit threshold register in each slice, loaded when a row-start flag beside the valid
        bit reaches E5.
      - ``test=workload`` and ``test=random`` (two seeds) against the model, lane slack spread by
-       ``scripts/check_slices`` (not written yet)
+       ``scripts/check_slices``
    * - R13
      - Two geometry registers can be half-written when a frame starts.
      - minor
      - One frame-settings register, FRAME.
-     - ``test=settings``
+     - ``test=frames``
    * - R14
      - A toggle crossing invents an event when one domain alone is reset, and a sticky bit in
        the core loses a set to a two-cycle clear.
@@ -132,19 +133,22 @@ Figures marked modelled came from small cycle models of the plan, not from the R
      - minor
      - Legal ranges, an illegal FRAME write that changes nothing and sets ``setting_error``,
        and plane-write outputs zeroed by a core reset.
-     - ``test=registers``, ``test=reset_core``
+     - ``test=frames`` and ``test=registers`` (illegal writes), ``test=reset_core``, the
+       four-state simulation ``scripts/four_state``
    * - R16
      - A ten-way output merge in the east strip would use about 84% of the M6 tracks over the
        last macro columns.
      - minor
      - Each channel merges its own planes, so only 512 read bits cross macro columns.
-     - Global-route congestion map (not run yet)
+     - Global route of the full flow: no overflow, M6 at 25% of its capacity
+       (runs, first full flow to GDS)
    * - R17
      - ``clk_reg`` balanced to ``clk_core`` at one corner drifts about 23 ps at the other
        (estimate).
      - minor
      - Both clocks balanced and checked at SS and FF.
-     - ``scripts/check_clocks`` at SS and FF (not written yet)
+     - The register clock balance of the finish stage at SS and FF (+2.8 and -2.3 ps), held by
+       ``scripts/check_flow``
 
 The refinements that followed (the reset synchronizer, the framing rules, the enable and the
 lane count) changed the architecture and had a second review of the same kind.

@@ -14,8 +14,9 @@ applies each word's gain and offset to its code, adds an ordered dither threshol
 the result to 10 bits. A plane buffer collects each row as ten bit planes, and a row scheduler
 sends the planes out as 256-bit plane writes. Registers sit behind AXI4-Lite.
 
-The block is one flat ASAP7 block with two clocks, fourteen SRAMs and about 80,000 synthesized
-cells (an estimate until the first synthesis). ``LANES`` is 24. A row of 23,040 subpixels
+The block is one flat ASAP7 block with two clocks and fourteen SRAMs. The plan estimated about
+80,000 synthesized cells; the frozen RTL synthesizes to 58,048 cells at 24 lanes and 52,911 at
+16, so the planned size is corrected to about 58,000 rather than padded. ``LANES`` is 24. A row of 23,040 subpixels
 (7,680 pixels of three subpixels) then takes 960 lane-cycles against a line time of roughly
 2,500 cycles of ``clk_core``.
 
@@ -695,8 +696,9 @@ Outline
 -------
 
 The outline is a 2:1 rectangle with the long axis east-west, sized for 62% utilization of cells
-and macros at the start. It is fixed at RTL freeze from the synthesized cell area. The cell area
-below is an estimate until the first synthesis.
+and macros at the start. It was fixed at RTL freeze from the synthesized cell area of the frozen
+RTL, counted with every register at its scan flop's size (``make synth``, then the floorplan
+stage).
 
 .. list-table::
    :header-rows: 1
@@ -710,12 +712,12 @@ below is an estimate until the first synthesis.
      - 10 x 33.25 x 84 = 27,930 um2
    * - macros
      - 33,548 um2
-   * - cells (estimate)
-     - about 11,000 um2
+   * - cells, frozen RTL with scan flops
+     - 11,255 um2
    * - total at 62% utilization
-     - 71,850 um2
-   * - core, 2:1
-     - 380 x 190 um (72,200 um2, 61.7%)
+     - 72,261 um2
+   * - core, 2:1, frozen
+     - 380.16 x 190.08 um (72,261 um2, 62.0%); die 384.48 x 194.40 um
 
 A column of two stacked macros is 168 um tall, which sets the height's lower bound at about
 180 um. The macro sizes are those of the kit's LEF.
@@ -858,13 +860,24 @@ arrival, so the tree keeps them within 20 ps. ``clk_reg`` is balanced to ``clk_c
 register file at both corners, because their paths are timed together and the two trees scale
 differently between corners. The tree is measured at the floorplan stage and after routing.
 
+As built, each clock has a trunk of SLVT buffers from its pin to the centre of its sinks, and
+every clock cell is SLVT, because LVT and RVT trees came out at 393 to 522 ps of insertion.
+Each memory hangs on the register tree through a buffer of its own one level above the leaves,
+since a memory clock pin (25 fF) on a leaf net raised that leaf's slew to 100 ps. The 37 clock
+gates are sized up and placed at the centre of their registers. ``clk_reg`` is padded with
+stacked buffers at its root, chosen for their small drift between SS and FF, and the padding is
+balanced again at global route and in the ECO. The final figures are in the project's run
+records.
+
 Power grid
 ==========
 
 The grid has M1 and M2 rails along every row, M5 and M6 straps, and a mesh on M7, M8 and M9
 with the block's supply pins on M9. M5 straps cross each macro to reach its M4 supply pins.
-Signals route on M1 to M7 only. The supply pins are placed at a realistic bump pitch, not over
-every strap, so that the analysis feeds the grid where the chip will.
+Signals route on M2 to M7, within the limit of M1 to M7. The analysis feeds the grid at a
+micro-bump array rather than over every strap: 36 points per rail on every second M9 strap of
+that rail (43.2 um apart) in rows 50 um apart, with the VSS rows a quarter pitch below the VDD
+rows.
 
 Static IR drop is held to 3% per rail (21 mV of 0.7 V at the typical corner). The block is flat,
 so the whole budget is its own. The analysis adds the macro power below to the cell power from

@@ -56,9 +56,11 @@ set dont_use_cells {
 }
 
 # Floorplan
-# An empty core_size derives the outline from the netlist's area; a frozen
-# outline gives {width height} in microns.
-set core_size {}
+# The outline is frozen with the RTL: 380.16 x 190.08 um of core, 2:1 with the
+# long axis east-west, sized for 62% utilization of cells and macros by the
+# synthesized netlist of the frozen RTL. An empty core_size would derive it from
+# the netlist's area again.
+set core_size {380.16 190.08}
 set core_utilization 0.62
 set core_aspect 2.0
 set core_margin 2.16

@@ -1,0 +1,168 @@
+Runs
+====
+
+Each row is a run that decided something, with the stage that it reached and its figures
+there. Setup slack is at SS with 5% OCV and 25 ps of uncertainty, hold at FF with 10 ps. Up
+to the clock tree stage the clocks are ideal and the wires are placement estimates; from the
+clock tree on, clocks are propagated; after detailed routing the wires are extracted. Area is
+the placed standard-cell area with the 14 memories added (33,548 um2). A dash marks a figure
+that the stage does not have. Each record in this folder gives the failing paths or report
+lines, the diagnosis, the fix and the figures before and after.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 12 9 10 9 8 6 10 12
+
+   * - Run (record)
+     - Stage
+     - WNS (ps)
+     - TNS (ps)
+     - Hold (ps)
+     - Overflow
+     - DRC
+     - Area (um2)
+     - Commit
+   * - First synthesis, 24 and 16 lanes (``synthesis_lanes.rst``)
+     - synthesis
+     - -173.3
+     - -13,816.7
+     - --
+     - --
+     - --
+     - 42,761
+     - 1ff908c
+   * - First placement, lane outputs straight into the packers
+     - placement
+     - -178.9
+     - -5,915
+     - --
+     - --
+     - --
+     - 45,333
+     - 1ff908c
+   * - E7 repeaters, skid buffer, registered last-row compare
+     - placement
+     - -21.5
+     - -147
+     - --
+     - --
+     - --
+     - --
+     - 194cefe
+   * - Plane-write reset gates timed over two cycles
+     - placement
+     - -27.8
+     - -297.5
+     - --
+     - --
+     - --
+     - 45,133
+     - c3af5c6
+   * - Scan stitching (``scan_stitching.rst``)
+     - placement
+     - -29.9
+     - -566
+     - --
+     - --
+     - --
+     - --
+     - a711e67
+   * - Clock trunk, tree builder and clock cells (``cts_trunk.rst``)
+     - clock tree
+     - see record
+     - --
+     - --
+     - --
+     - --
+     - --
+     - 279790e
+   * - Memories on the register tree (``cts_memories.rst``)
+     - clock tree
+     - see record
+     - --
+     - --
+     - --
+     - --
+     - --
+     - 279790e
+   * - Clock gate size and place (``cts_gates.rst``)
+     - clock tree
+     - -5.9
+     - -5.9
+     - --
+     - --
+     - --
+     - --
+     - 279790e
+   * - Register clock against the core clock (``cts_register_balance.rst``)
+     - final
+     - see record
+     - --
+     - --
+     - --
+     - --
+     - --
+     - 279790e
+   * - Hold in scan shift (``route_shift_hold.rst``)
+     - final
+     - --
+     - --
+     - -48.1 to +10.0
+     - --
+     - --
+     - --
+     - 279790e
+   * - Port buffers and scan enable slew (``route_electrical.rst``)
+     - final
+     - --
+     - --
+     - --
+     - --
+     - --
+     - --
+     - 279790e
+   * - Lane slack spread after routing (``slices_routed.rst``)
+     - final
+     - --
+     - 0
+     - --
+     - 0
+     - 0
+     - --
+     - 279790e
+   * - Lane levelling in the ECO (``eco_lanes.rst``)
+     - final
+     - +27.5
+     - 0
+     - +11.4
+     - 0
+     - 0
+     - 46,889
+     - 279790e
+   * - First full flow to GDS (``route_first_full.rst``)
+     - GDS
+     - +27.5
+     - 0
+     - +11.4
+     - 0
+     - 0
+     - 46,889
+     - 279790e
+   * - Mutants answered (``mutants.rst``)
+     - RTL
+     - --
+     - --
+     - --
+     - --
+     - --
+     - --
+     - 6ff051c
+   * - Whole sign-off on the frozen RTL (``signoff_first.rst``)
+     - sign-off
+     - see record
+     - --
+     - --
+     - --
+     - --
+     - --
+     - see record
