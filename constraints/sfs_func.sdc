@@ -19,10 +19,16 @@ set_case_analysis 0 [get_ports scan_en]
 source [file join [file dirname [info script]] sfs_ports.sdc]
 source [file join [file dirname [info script]] sfs_resets.sdc]
 
-# Drop the scan data ports
-# With scan_en low the scan inputs reach no flop and the scan outputs carry no
-# data the tester samples, so neither takes part in functional timing.
-set_false_path -from [get_ports {scan_in[*]}]
+# Bound the scan inputs and drop the scan outputs
+# With scan_en held low by the case analysis above, every scan flop takes its D
+# input, so a scan input can change no flop and the scan outputs carry no data
+# the tester samples. The scan inputs are timed against both clocks for the
+# shift mode, so in this mode they keep a bound with no hold check, which the
+# crossing rules ask of a path between the two clocks, in place of a false path.
+# The bound is the shift period, the only mode in which these paths carry data.
+set shift_period 5000
+set_max_delay $shift_period -ignore_clock_latency -from [get_ports {scan_in[*]}]
+set_false_path -hold -from [get_ports {scan_in[*]}]
 set_false_path -to [get_ports {scan_out[*]}]
 
 # Give the plane-write reset gates two cycles

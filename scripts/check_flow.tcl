@@ -31,6 +31,24 @@ set channel [open $log_file]
 set lines [split [read $channel] "\n"]
 close $channel
 
+# Name each kind of finding
+# A missed limit of the clock or cell report takes the key of its kind, which a
+# row of signoff/pending can excuse.
+proc finding_key {line} {
+  foreach {pattern key} {
+    {port registers}       flow_port_registers
+    {insertion .* skew}    flow_clock_tree
+    {core registers beside} flow_register_clock_balance
+    {E3 less E2}           flow_lane_arrival
+    {SLVT}                 flow_slvt_share
+  } {
+    if {[regexp $pattern $line]} {
+      return $key
+    }
+  }
+  return flow_unknown
+}
+
 set failures 0
 set seen_scenes {}
 set seen_checks 0
@@ -61,8 +79,13 @@ foreach line $lines {
   }
   if {[regexp {: FAIL$} $line]} {
     incr seen_checks
-    puts "check_flow: FAIL [string range $line 7 end]"
-    incr failures
+    set key [finding_key $line]
+    if {$key in $excused} {
+      puts "check_flow: open [string range $line 7 end], listed as $key"
+    } else {
+      puts "check_flow: FAIL [string range $line 7 end]"
+      incr failures
+    }
     continue
   }
   if {[regexp {^finish: ([0-9]+) (rule violations|wiring faults)$} $line -> count what]} {

@@ -1,6 +1,9 @@
 #!/usr/bin/env python3
 """Bump feed points of the block's supply mesh, as [power] sources for the sign-off configuration."""
 
+PAD_UM = 16.0
+POINT_STEP_UM = 2.0
+
 import re
 import sys
 
@@ -51,7 +54,12 @@ def main():
         for x, low, high in columns:
             y = low + first_row
             while y < high:
-                points.append(f'["M9", {x:.3f}, {y:.3f}]')
+                # Feed the strap along the length that a bump pad covers
+                steps = int(PAD_UM / POINT_STEP_UM)
+                for step in range(steps + 1):
+                    point = y - PAD_UM / 2.0 + step * POINT_STEP_UM
+                    if low <= point <= high:
+                        points.append(f'["M9", {x:.3f}, {point:.3f}]')
                 y += y_pitch
         print(f"sources.{net} = [{', '.join(points)}]")
 
