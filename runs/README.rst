@@ -9,6 +9,9 @@ the placed standard-cell area with the 14 memories added (33,548 um2). A dash ma
 that the stage does not have. Each record in this folder gives the failing paths or report
 lines, the diagnosis, the fix and the figures before and after.
 
+The RTL was frozen at commit ce29826, after the first full flow to GDS, with the outline fixed
+at a core of 380.16 x 190.08 um.
+
 .. list-table::
    :header-rows: 1
    :widths: 24 12 9 10 9 8 6 10 12
@@ -157,12 +160,12 @@ lines, the diagnosis, the fix and the figures before and after.
      - --
      - --
      - 6ff051c
-   * - Whole sign-off on the frozen RTL (``signoff_first.rst``)
+   * - First whole sign-off (``signoff_first.rst``)
      - sign-off
-     - see record
-     - --
-     - --
-     - --
-     - --
-     - --
-     - see record
+     - +36.4
+     - 0
+     - +10.5
+     - 0
+     - 0
+     - 46,619
+     - 3cdb84c
