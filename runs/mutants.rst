@@ -147,7 +147,7 @@ RTL simulation          1.57 s           1.72 s
 Survivor 91 is now caught by ``test=registers,seed=7``, the first run that
 fails. The three survivors above remain, since the sign-off's own proof gave no
 answer on them within its time limit. The mutant draw and the RTL are
-unchanged, and the twelfth run is still free. Poppy ran the four reset runs,
-``test=registers``, ``test=frames`` and ``test=framing``, which pass. The other
-three runs were not run in Poppy, and gate-level simulation was not run for
-this change.
+unchanged, and the twelfth run is still free. The four-state simulator ran the
+four reset runs, ``test=registers``, ``test=frames`` and ``test=framing``,
+which pass. The other three runs were not run in it, and gate-level simulation
+was not run for this change.
