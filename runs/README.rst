@@ -169,3 +169,12 @@ at a core of 380.16 x 190.08 um.
      - 0
      - 46,619
      - 3cdb84c
+   * - Second whole sign-off, SIGNOFF PASS (``signoff_second.rst``)
+     - sign-off
+     - +43.3
+     - 0
+     - +11.3
+     - 0
+     - 0
+     - 46,670
+     - 38eeb3d
