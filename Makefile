@@ -163,7 +163,7 @@ STAGE_TIME = /usr/bin/time -f "runtime: %e s, peak memory: %M KB" -o $(BUILD)/$(
 STAGE_PROGRESS = awk '/^[a-z_]+: |ERROR|^Error|GRT-9011/ { print; fflush() }'
 layout_backend = $(call STAGE_TIME,$(1)) $(call layout_stage,flow/$(2).tcl) 2>&1 | tee $(BUILD)/$(1).log | $(STAGE_PROGRESS)
 
-.PHONY: cts groute route eco finish gds
+.PHONY: cts groute route eco finish gds views
 
 all: gds
 
@@ -205,6 +205,15 @@ gds: $(BUILD)/final.gds doc/images/sfs_final.png
 $(BUILD)/final.gds: $(BUILD)/final.odb flow/gds.py flow/settings.tcl
 	$(call STAGE_TIME,gds) $(KLAYOUT) -zz -r flow/gds.py -rd def_file=$(BUILD)/final.def -rd gds_file=$@ 2>&1 \
 		| tee $(BUILD)/gds.log | $(STAGE_PROGRESS)
+
+# Hand-off views: abstract, timing model at each corner, netlist, parasitics, constraints, GDS
+views: $(BUILD)/views/sfs_fast.lib
+
+$(BUILD)/views/sfs_slow.lib: $(BUILD)/final.gds flow/views.tcl
+	VIEW_CORNER=slow $(call layout_stage,flow/views.tcl) 2>&1 | tee $(BUILD)/views_slow.log | $(PROGRESS)
+
+$(BUILD)/views/sfs_fast.lib: $(BUILD)/views/sfs_slow.lib
+	VIEW_CORNER=fast $(call layout_stage,flow/views.tcl) 2>&1 | tee $(BUILD)/views_fast.log | $(PROGRESS)
 
 # ---------------------------------------------------------------------------
 # Lane slice results
@@ -277,7 +286,7 @@ ci-early: $(BUILD)/placed.odb
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) --early $(BUILD)/placed.def -j 8
 
 # Whole sign-off from a clean build, then the project's own checks
-signoff: gds
+signoff: gds views
 	$(MAKE) signoff-command
 	$(MAKE) own-checks
 
