@@ -64,3 +64,8 @@ output_ns = [0.0, 0.740]
 [[goal]]
 figure = "bench_row_cycles"
 max = 2500
+
+# outline, fixed at RTL freeze: 2:1, long axis east-west, 62% starting utilization
+[[goal]]
+figure = "die_area_um2"
+max = 74743
