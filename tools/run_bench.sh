@@ -8,24 +8,36 @@ cd "$root"
 
 simulator=verilator
 only=""
+extra_run=""
+defines=""
 jobs=2
 build_only=0
 while [ $# -gt 0 ]; do
   case "$1" in
     --simulator) simulator=$2; shift 2 ;;
     --only) only=$2; shift 2 ;;
+    --run) extra_run=$2; shift 2 ;;
+    --define) defines="$defines $2"; shift 2 ;;
     --jobs) jobs=$2; shift 2 ;;
     --build-only) build_only=1; shift ;;
-    *) echo "usage: $0 [--simulator verilator|poppy] [--only NAME] [--jobs N] [--build-only]"; exit 2 ;;
+    *) echo "usage: $0 [--simulator verilator|poppy] [--only NAME] [--run PLUSARGS] [--define NAME] [--jobs N] [--build-only]"; exit 2 ;;
   esac
 done
 
 period_ns=0.7407
 work=build/bench/$simulator
+if [ -n "$defines" ]; then
+  work=build/bench/${simulator}$(echo $defines | tr ' ' '_' | tr 'A-Z' 'a-z' | sed 's/^/_/')
+fi
 mkdir -p "$work"
 
-# Runs, one plusargs entry each, as the design's bench lists them; the clock period goes last
-mapfile -t runs < <(python3 -c 'import json; print("\n".join(json.load(open("design.json"))["bench"]["plusargs"]))')
+# Runs, one plusargs entry each, as the design's bench lists them, or the one
+# run given; the clock period goes last
+if [ -n "$extra_run" ]; then
+  runs=("$extra_run")
+else
+  mapfile -t runs < <(python3 -c 'import json; print("\n".join(json.load(open("design.json"))["bench"]["plusargs"]))')
+fi
 if [ ${#runs[@]} -eq 0 ]; then
   echo "cannot read the bench runs from design.json"
   exit 1
@@ -53,12 +65,17 @@ start=$(date +%s)
 case "$simulator" in
   verilator)
     verilator --binary --timing -j "$jobs" -Wno-fatal -Wno-lint -Wno-style --timescale 1ns/1ps \
+      $(for name in $defines; do echo "+define+$name"; done) \
       --x-initial unique --x-assign unique \
       --top-module sfs_tb -f "$work/files.f" $cell_library -Mdir "$work/obj" -o sfs_tb \
       > "$work/build.log" 2>&1
     status=$?
     ;;
   poppy)
+    if [ -n "$defines" ]; then
+      echo "defines are given to the simulator's elaboration only with verilator"
+      exit 2
+    fi
     poppy elab --timescale 1ns/1ps --top sfs_tb -f "$work/files.f" $cell_library > "$work/build.log" 2>&1
     status=$?
     ;;
