@@ -256,11 +256,18 @@ SIGNOFF ?= signoff
 SIGNOFF_CONFIG := signoff/sfs.toml
 CI_SIGNOFF_CHECKS ?= lock,design,bench,coverage,mutants
 
-.PHONY: bench check-flow check-flow-selftest ci ci-signoff ci-early ci-checks signoff signoff-command own-checks
+.PHONY: bench bench-wrap check-flow check-flow-selftest ci ci-signoff ci-early ci-checks signoff signoff-command own-checks
 
 # Every bench run in the simulator, outside the sign-off command
 bench:
 	tools/run_bench.sh --simulator verilator --jobs 4
+
+# Frame count wrap, on the RTL alone
+# The run sets the frame count just short of its wrap, by the RTL's own names,
+# since no run can reach it through the ports. The sign-off bench may not reach
+# inside the design, so this run stays outside its list.
+bench-wrap:
+	tools/run_bench.sh --simulator verilator --run "+test=frame_wrap +seed=12" --define SFS_FRAME_COUNT_DEPOSIT --jobs 4
 
 # Slack, clock and cell figures of the finished layout against their limits
 check-flow: $(BUILD)/final.odb
@@ -279,7 +286,7 @@ ci-signoff:
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only $(CI_SIGNOFF_CHECKS) -j 8
 
 ci-checks: gds
-	$(MAKE) check-flow check-flow-selftest check-floorplan check-floorplan-selftest \
+	$(MAKE) bench-wrap check-flow check-flow-selftest check-floorplan check-floorplan-selftest \
 		scan-sim scan-sim-selftest check-slvt check-slvt-selftest check-slices equiv
 
 ci-early: $(BUILD)/placed.odb
@@ -294,5 +301,5 @@ signoff-command:
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j 4
 
 own-checks:
-	$(MAKE) -k check-flow check-floorplan scan-sim four-state check-slvt equiv check-slices \
+	$(MAKE) -k bench-wrap check-flow check-floorplan scan-sim four-state check-slvt equiv check-slices \
 		SLICES_DATABASE=build/signoff/sfs/layout/final.def SLICES_PARASITICS=build/signoff/sfs/parasitics/SS.spef

@@ -63,6 +63,7 @@
       "+test=frames +seed=4",
       "+test=enable +seed=5",
       "+test=framing +seed=6",
+      "+test=framing_split +seed=11",
       "+test=registers +seed=7",
       "+test=reset_core +seed=8",
       "+test=reset_reg +seed=9",

@@ -290,6 +290,53 @@ room, for instance while the issue unit waits for a free plane-buffer half or th
 staging buffer is full. The block never drops an accepted beat, except by the out-of-frame
 discard of the specification, section Frames and rows, and a core reset.
 
+Row ends around a frame start
+-----------------------------
+
+The block checks ``tlast`` on every beat of which at least one code or word enters a row. It
+compares the flag with the beat's position in the row, and a beat with ``tlast`` that is not the
+last beat of its row sets ``pixel_tlast_error`` on the pixel stream and ``coef_frame_error`` on
+the coefficient stream. Discarded beats are never checked.
+
+A frame start at beat n of a row, with 0 < n < L/32, ends the frame early. The row is completed
+with fill, and a stream without a frame start at that place discards the rest of its row. The
+beat ahead of the frame start (beat n-1) is checked on both streams, although at 24 lanes the
+block discards the end of it when n is not a multiple of 3. Where the beat is cut never changes
+the status bits. The frame-start beat is kept and is checked as beat 0 of the next frame. The
+table gives the status bits that a frame start at beat n sets, together with the stated
+``tlast``, when the streams are otherwise correct.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 34 32
+
+   * - Frame start at beat n on
+     - ``tlast``
+     - Status bits set
+   * - pixels
+     - none before beat n
+     - ``pixel_frame_error``
+   * - pixels
+     - on pixel beat n-1
+     - ``pixel_frame_error``, ``pixel_tlast_error``
+   * - pixels
+     - on coefficient beat n-1
+     - ``pixel_frame_error``, ``coef_frame_error``
+   * - both streams
+     - on the pixel frame-start beat
+     - ``pixel_frame_error``, ``coef_frame_error``, and ``pixel_tlast_error`` from beat 0 of the
+       next frame
+   * - coefficients
+     - on coefficient beat n-1, or none
+     - ``coef_frame_error``
+   * - both streams
+     - on beat n-1 of both
+     - ``pixel_frame_error``, ``coef_frame_error``, ``pixel_tlast_error``
+
+A frame start in place of the last beat of a row (n = L/32 - 1) follows the same rows. The last
+beat never arrives, so the missing ``tlast`` sets nothing. The row-end rules are given in full in
+the specification, section Framing errors.
+
 Plane-write stream
 ==================
 
@@ -663,7 +710,7 @@ FRAME_COUNT (0x010) and ROW_COUNT (0x014)
      - 31:0
      - ``frame_count``
      - RO
-     - Frames started since the core reset, f + 1 during frame f.
+     - Frames started since the core reset, modulo 2^32, so (f + 1) mod 2^32 during frame f.
    * - ROW_COUNT
      - 12:0
      - ``row_count``
@@ -676,8 +723,10 @@ FRAME_COUNT (0x010) and ROW_COUNT (0x014)
      - Read 0.
 
 Both read 0 after a core reset. FRAME_COUNT steps when the first lane-cycle of a frame issues,
-and every frame that starts counts, including frames that end early. ROW_COUNT becomes r + 1
-when row r starts, so it reads 1 once a frame has started. It keeps its value after the frame
+and every frame that starts counts, including frames that end early. FRAME_COUNT wraps from
+0xFFFFFFFF to 0, and the plane rotation, the row-pair order and the dither run on across the wrap
+without a jump, as the specification states in section Frame count, rotation and dither.
+ROW_COUNT becomes r + 1 when row r starts, so it reads 1 once a frame has started. It keeps its value after the frame
 ends until the next frame starts. A read returns the counts as the core holds them at the edge
 that takes the read address.
 

@@ -448,8 +448,21 @@ discards nothing, so the early frame start is kept.
 
 Row ends are checked without resynchronising. A pixel beat with ``tlast`` that is not the last
 beat of a row, or the last beat of a row without ``tlast``, sets ``pixel_tlast_error``. The
-same faults on the coefficient stream set ``coef_frame_error``. Only beats that issue are
-checked, never discarded data or fill lane-cycles.
+same faults on the coefficient stream set ``coef_frame_error``. A beat is checked when it issues,
+and it issues with the lane-cycle that takes its first group. Discarded data and fill
+lane-cycles are never checked.
+
+A beat holds four groups and a lane-cycle three, so a frame start at beat n of a row lands on
+group n mod 3 of lane-cycle 4n div 3. When n mod 3 is 1 or 2, the beat ahead of the frame start
+is split. Its first groups have issued, and the rest lie in the head lane-cycle, which becomes a
+fill lane-cycle, and are then discarded. The split beat counts as issued, so a ``tlast`` on it
+sets ``pixel_tlast_error`` (or ``coef_frame_error`` on the coefficient stream) exactly as it
+would if the frame start fell on a lane-cycle boundary. This holds on the stream without a frame
+start too, whose beat at the same place is split in the same way. At 16 lanes a beat is two
+whole lane-cycles and no beat is split, so the rule gives the same outcome at either lane count.
+The frame-start beat itself is kept whole and is checked as beat 0 of row 0 of the next frame.
+The last beat of the row that a fill completes never issues, so its missing ``tlast`` is not an
+error.
 
 When a frame ends early (an early frame start, an error at r = R, or a frame start in the
 middle of a row) after an odd number of rows have started, the last row is a lone row. It is
@@ -464,6 +477,49 @@ Frame count, rotation and dither
 The frame count f counts the frames started since the core reset, from 0, so the first frame
 after a reset has f = 0. FRAME_COUNT reads f + 1 once the frame has started and 0 before the
 first frame. Every frame that starts steps f, including frames that end early.
+
+The count f does not wrap, but FRAME_COUNT holds only (f + 1) mod 2^32. It reads 0xFFFFFFFF
+during frame 2^32 - 2 and 0 during frame 2^32 - 1, as before the first frame, and then counts on
+from 1. At 120 Hz that happens after about 414 days of running without a core reset. The
+settings below use f, never FRAME_COUNT. The core keeps f mod 10 in a counter of its own, so the
+start plane goes on in its sequence across the wrap, although 2^32 is not a multiple of 10. The
+dither and the row-pair order use f mod 64 and f mod 2, which a 32-bit count gives without a
+jump because 2^32 is a multiple of 64.
+
+.. list-table:: Frames around the wrap, with both rotations set
+   :header-rows: 1
+   :widths: 22 22 16 20 20
+
+   * - f
+     - FRAME_COUNT
+     - s
+     - f mod 64
+     - First row of a pair
+   * - 2^32 - 3
+     - 0xFFFFFFFE
+     - 3
+     - 61
+     - 2k+1
+   * - 2^32 - 2
+     - 0xFFFFFFFF
+     - 4
+     - 62
+     - 2k
+   * - 2^32 - 1
+     - 0x00000000
+     - 5
+     - 63
+     - 2k+1
+   * - 2^32
+     - 0x00000001
+     - 6
+     - 0
+     - 2k
+   * - 2^32 + 1
+     - 0x00000002
+     - 7
+     - 1
+     - 2k+1
 
 .. list-table::
    :header-rows: 1

@@ -56,8 +56,9 @@ package sfs_model_pkg;
     return row_length >= 768 && row_length <= 32256 && row_length % 768 == 0 && rows != 0 && rows % 2 == 0;
   endfunction
 
-  function automatic int bayer_threshold(int row, int column, int frame);
-    return BAYER[((row + frame) % 8) * 8 + (column + (frame >>> 3)) % 8];
+  // Use the frame count mod 64, which runs on across the FRAME_COUNT wrap
+  function automatic int bayer_threshold(int row, int column, longint frame);
+    return BAYER[((row + int'(frame % 8)) % 8) * 8 + (column + int'((frame >> 3) % 8)) % 8];
   endfunction
 
   // Correct, offset, clamp, dither and truncate one subpixel
@@ -86,14 +87,14 @@ package sfs_model_pkg;
   // One row as the plane buffer holds it, with its tag
   class sfs_row;
     int row;
-    int frame;
+    longint frame;
     int plane_start;
     int length;
     bit odd_first;
     bit lone;
     bit [9:0] code[];
 
-    function new(int row, int frame, int plane_start, int length, bit odd_first);
+    function new(int row, longint frame, int plane_start, int length, bit odd_first);
       this.row = row;
       this.frame = frame;
       this.plane_start = plane_start;
@@ -205,10 +206,10 @@ package sfs_model_pkg;
     sfs_stream pixel;
     sfs_stream coef;
 
-    // Issue state
+    // Issue state, with a frame count that runs on past 2^32
     bit in_frame;
-    int frames_started;
-    int frame;
+    longint frames_started;
+    longint frame;
     int row_index;
     int lane_cycle;
     int row_length;
@@ -333,6 +334,11 @@ package sfs_model_pkg;
     function void raise(int index);
       events[index] = 1;
       event_count[index]++;
+    endfunction
+
+    // FRAME_COUNT as the register reads it
+    function logic [31:0] frame_count_value();
+      return frames_started[31:0];
     endfunction
 
     // Rows started in the frame in progress

@@ -1043,8 +1043,8 @@ module sfs_tb;
       end
       check_status(where);
       reg_read(FRAME_COUNT_ADDRESS, data, done);
-      if (done && data != reference_model().frames_started) begin
-        fail($sformatf("%s: FRAME_COUNT %0d, expected %0d", where, data, reference_model().frames_started));
+      if (done && data !== reference_model().frame_count_value()) begin
+        fail($sformatf("%s: FRAME_COUNT %0d, expected %0d", where, data, reference_model().frame_count_value()));
       end
       reg_read(ROW_COUNT_ADDRESS, data, done);
       if (done && data != reference_model().rows_started()) begin
@@ -1606,6 +1606,136 @@ module sfs_tb;
       framing_case("lone row in half 1", 4'b0010);
     endtask
 
+    // Queue the first beats of a row, with tlast on the chosen beat of each stream (-1 for none)
+    function automatic void queue_cut_row(bit on_pixel, bit on_coef, int beats, bit frame_start, int pixel_last_beat,
+                                          int coef_last_beat);
+      for (int b = 0; b < beats; b++) begin
+        if (on_pixel) begin
+          queue_pixel(random_pixel_beat(), frame_start && b == 0, b == pixel_last_beat);
+        end
+        if (on_coef) begin
+          queue_coef(random_coef_beat(), frame_start && b == 0, b == coef_last_beat);
+        end
+      end
+    endfunction
+
+    // Mid-row frame starts that split the beat ahead of them across a fill lane-cycle, with tlast on either
+    // side of the split. At 768 subpixels a row has 24 beats and 32 lane-cycles, and a frame start at beat n
+    // of a row lands on group n mod 3 of lane-cycle 4n div 3.
+    task automatic run_framing_split();
+      int start_beat;
+      configure(frame_value(768, 4, 1, 1, 1), 1);
+      set_sources(100, 100, -1);
+      set_sink(SINK_RANDOM, 80);
+
+      note("pixel frame start at beat 1 of row 1 (lane-cycle 1, group 1), tlast on beat 0");
+      queue_rows(1, 1, 768, 1, 1);
+      queue_cut_row(1, 0, 1, 0, 0, -1);
+      queue_rows(0, 1, 768, 1, 0);
+      queue_frame(768, 4);
+      framing_case("split 3 and 1, tlast on the split beat", 4'b0011);
+
+      note("pixel frame start at beat 5 of row 0 (lane-cycle 6, group 2), tlast on beat 4");
+      queue_cut_row(1, 0, 5, 1, 4, -1);
+      queue_rows(0, 1, 768, 1, 1);
+      queue_frame(768, 4);
+      framing_case("split 2 and 2 in row 0, tlast on the split beat", 4'b0011);
+
+      note("pixel frame start at beat 6 of row 1 (lane-cycle 8, group 0), tlast on beat 5");
+      queue_rows(1, 1, 768, 1, 1);
+      queue_cut_row(1, 0, 6, 0, 5, -1);
+      queue_rows(0, 1, 768, 1, 0);
+      queue_frame(768, 4);
+      framing_case("no split, tlast on the beat ahead", 4'b0011);
+
+      note("pixel frame start in place of the last beat of row 1 (lane-cycle 30, group 2), no tlast");
+      queue_rows(1, 1, 768, 1, 1);
+      queue_cut_row(1, 0, 23, 0, -1, -1);
+      queue_rows(0, 1, 768, 1, 0);
+      queue_frame(768, 4);
+      framing_case("frame start in place of the last beat", 4'b0010);
+
+      note("pixel frame start in place of the last beat of row 1, tlast on beat 22");
+      queue_rows(1, 1, 768, 1, 1);
+      queue_cut_row(1, 0, 23, 0, 22, -1);
+      queue_rows(0, 1, 768, 1, 0);
+      queue_frame(768, 4);
+      framing_case("frame start in place of the last beat, tlast on the split beat", 4'b0011);
+
+      note("frame start at beat 4 of row 1 on both streams (lane-cycle 5, group 1), tlast on the pixel frame-start beat");
+      queue_rows(1, 1, 768, 1, 1);
+      queue_cut_row(1, 1, 4, 0, -1, -1);
+      start_beat = pixel_last_queue.size();
+      queue_frame(768, 4);
+      pixel_last_queue[start_beat] = 1;
+      framing_case("tlast on a mid-row frame-start beat", 4'b0111);
+
+      note("pixel frame start at beat 4 of row 1, coefficient tlast on beat 3");
+      queue_rows(1, 1, 768, 1, 1);
+      queue_cut_row(1, 0, 4, 0, -1, -1);
+      queue_cut_row(0, 1, 24, 0, -1, 3);
+      queue_frame(768, 4);
+      framing_case("coefficient tlast on the split beat", 4'b0110);
+
+      note("coefficient frame start at beat 5 of row 1 (lane-cycle 6, group 2), coefficient tlast on beat 4");
+      queue_rows(1, 1, 768, 1, 1);
+      queue_rows(1, 0, 768, 1, 0);
+      queue_cut_row(0, 1, 5, 0, -1, 4);
+      queue_frame(768, 4);
+      framing_case("coefficient frame start, tlast on the split beat", 4'b0100);
+
+      note("frame start at beat 4 of row 1 on both streams, tlast on beat 3 of both");
+      queue_rows(1, 1, 768, 1, 1);
+      queue_cut_row(1, 1, 4, 0, 3, 3);
+      queue_frame(768, 4);
+      framing_case("both streams, tlast on both split beats", 4'b0111);
+    endtask
+
+    // Wait until the core's FRAME_COUNT reads a value
+    task automatic wait_frame_count_value(logic [31:0] value);
+      logic [31:0] data;
+      bit done;
+      for (int attempt = 0; attempt < 1000; attempt++) begin
+        reg_read(FRAME_COUNT_ADDRESS, data, done);
+        if (done && data === value) begin
+          return;
+        end
+      end
+      fail($sformatf("FRAME_COUNT never read %h (last read %h)", value, data));
+    endtask
+
+    // Frames 2^32-3 to 2^32+3 across the FRAME_COUNT wrap, rotation and dither on
+    task automatic run_frame_wrap();
+      longint start_count;
+      bit deposited;
+      start_count = 64'h0000_0000_FFFF_FFFD;
+      frame_count_deposit(start_count, deposited);
+      if (!deposited) begin
+        fail("frame_wrap needs the frame count deposit, which this build of the bench leaves out");
+        return;
+      end
+      model.frames_started = start_count;
+      note($sformatf("frame count deposited at %0d, plane order %0d", start_count, start_count % 10));
+      expect_register(FRAME_COUNT_ADDRESS, start_count[31:0], "FRAME_COUNT after the deposit");
+
+      set_sources(100, 100, -1);
+      set_sink(SINK_RANDOM, 80);
+      pixel_starts_allowed = 0;
+      coef_starts_allowed = 0;
+      configure(frame_value(768, 2, 1, 1, 1), 1);
+      for (longint f = start_count; f < start_count + 7; f++) begin
+        note($sformatf("frame %0d: FRAME_COUNT %h during the frame, plane start %0d, dither index %0d, %s first", f,
+                       32'(f + 1), f % 10, f % 64, f % 2 == 1 ? "row 1" : "row 0"));
+        queue_frame(768, 2);
+        pixel_starts_allowed++;
+        coef_starts_allowed++;
+        wait_frame_count_value(32'(f + 1));
+      end
+      checkpoint("across the frame count wrap", 0);
+      pixel_starts_allowed = -1;
+      coef_starts_allowed = -1;
+    endtask
+
     // Register interface: reset values, strobes, channel order, same-cycle accesses, W1C against a set
     task automatic run_registers();
       logic [31:0] data;
@@ -2035,7 +2165,7 @@ module sfs_tb;
 
         // New options only when every frame that the model started has copied its settings in the core
         reg_read(FRAME_COUNT_ADDRESS, data, done);
-        if (done && data == model.frames_started && i % 2 == 1) begin
+        if (done && data == model.frame_count_value() && i % 2 == 1) begin
           settings = frame_value(768, 4, random_below(2), random_below(2), random_below(2));
           note($sformatf("new options after the reset: dither %0d, plane rotation %0d, pair rotation %0d",
                          settings[28], settings[29], settings[30]));
@@ -2226,6 +2356,20 @@ module sfs_tb;
   endclass
 
   sfs_bench steps;
+
+  // Frame count deposit for the wrap run
+  // No run can reach 2^32 frames through the ports, so the wrap run writes the core's frame count and its
+  // mod-10 copy directly. That reaches inside the design and names RTL registers, so only a build with
+  // SFS_FRAME_COUNT_DEPOSIT has it. The design's bench list never defines it, so the netlist runs never do.
+  task automatic frame_count_deposit(longint value, output bit done);
+`ifdef SFS_FRAME_COUNT_DEPOSIT
+    dut.u_frontend.u_issue.frame_count <= value[31:0];
+    dut.u_frontend.u_issue.count_mod10 <= 4'(value % 10);
+    done = 1;
+`else
+    done = 0;
+`endif
+  endtask
 
   // Clocks
   initial begin
@@ -2645,6 +2789,8 @@ module sfs_tb;
       "frames": steps.run_frames();
       "enable": steps.run_enable();
       "framing": steps.run_framing();
+      "framing_split": steps.run_framing_split();
+      "frame_wrap": steps.run_frame_wrap();
       "registers": steps.run_registers();
       "reset_core": steps.run_reset_core();
       "reset_reg": steps.run_reset_reg();
