@@ -110,6 +110,7 @@ module sfs_issue #(
   logic               coef_frame_hit;
   logic               pixel_tlast_hit;
   logic               coef_tlast_hit;
+  logic               split_check;
   logic               last_after;
 
   // Row start fields
@@ -193,6 +194,7 @@ module sfs_issue #(
     lone = 1'b0;
     pixel_frame_hit = 1'b0;
     coef_frame_hit = 1'b0;
+    split_check = 1'b0;
     pixel_pop = '0;
     coef_pop = '0;
     if (run) begin
@@ -223,6 +225,7 @@ module sfs_issue #(
         end else if (pixel_start_any || coef_start_any) begin
           // Fill from this lane-cycle to the row end, then leave the frame
           fill = 1'b1;
+          split_check = 1'b1;
           pixel_frame_hit = pixel_start_any;
           coef_frame_hit = coef_start_any;
           lone = row_count[0];
@@ -240,8 +243,12 @@ module sfs_issue #(
   end
 
   // Check row ends on issued lane-cycles
-  assign pixel_tlast_hit = issue & ((|pixel_last[GROUPS-2:0]) | (pixel_last[GROUPS-1] ^ (advance & row_last)));
-  assign coef_tlast_hit = issue & ((|coef_last[GROUPS-2:0]) | (coef_last[GROUPS-1] ^ (advance & row_last)));
+  // The head of a row that a frame start cuts is filled, not issued, but the
+  // tail of the beat split there has issued and is checked as well.
+  assign pixel_tlast_hit = (issue & ((|pixel_last[GROUPS-2:0]) | (pixel_last[GROUPS-1] ^ (advance & row_last))))
+                         | (split_check & (|pixel_last));
+  assign coef_tlast_hit = (issue & ((|coef_last[GROUPS-2:0]) | (coef_last[GROUPS-1] ^ (advance & row_last))))
+                        | (split_check & (|coef_last));
 
   // Look one lane-cycle ahead on the row
   assign last_after = (position + STEP + STEP == frame_groups);

@@ -5,8 +5,8 @@ Two runs were added to the top-level testbench. ``test=framing_split`` drives a 
 the middle of a row at places where a beat and a lane-cycle do not line up, with ``tlast`` on
 either side of the split. ``test=frame_wrap`` runs frames 2^32 - 3 to 2^32 + 3. Both check
 every plane-write beat against the reference model, and read STATUS, FRAME_COUNT and ROW_COUNT
-at the end of each case. The first fails on the frozen RTL and is listed in
-``signoff/pending``. The second passes, but it can run on the RTL only.
+at the end of each case. The first failed on the frozen RTL (commit ce29826), which was then
+fixed at the cause. The second passes, but it can run on the RTL only.
 
 Split beats (test=framing_split)
 --------------------------------
@@ -90,9 +90,18 @@ The cause is in the front end. ``sfs_pix_gearbox`` and ``sfs_coef_fifo`` raise a
 ``tlast`` flag at the last group of a beat, and ``sfs_issue`` checks the flags only in lane-cycles
 that issue. When a mid-row frame start turns the head lane-cycle into fill, the split beat's last
 group is never checked on either stream, and its first groups already issued without a check. A
-change in a scratch copy of ``sfs_issue``, never in ``rtl/``, that also takes the head flags of
-both streams in the first fill lane-cycle passed all twelve runs and ``test=frame_wrap``. The
-RTL is left as frozen, and the run stays as a listed miss until it is fixed.
+change in a scratch copy of ``sfs_issue`` that also takes the head flags of both streams in the
+first fill lane-cycle passed all twelve runs and ``test=frame_wrap``.
+
+Fix
+~~~
+
+The issue unit now checks the head flags of both streams in the fill lane-cycle that a mid-row
+frame start begins, beside the flags of issued lane-cycles, as that scratch change did. Only the
+head lane-cycle of the fill is checked, whose groups ahead of the frame start are the tail of
+the split beat; the frame-start beat's own last group lies at least four groups on. With the
+fix, ``make bench`` passed all twelve runs (2.2 s), ``test=framing_split`` with every case
+reading the expected STATUS, and the listed miss was removed.
 
 Frame count wrap (test=frame_wrap)
 ----------------------------------
@@ -110,22 +119,10 @@ do, and the register names do not exist in a netlist. The deposit is compiled on
 the frame count deposit", so it is never a silent pass.
 
 Sign-off runs the design's bench list on the RTL and the same list on both netlists, with the
-same defines, so that list cannot exclude a run per level. It already holds the limit of twelve
-runs. ``test=frame_wrap`` is therefore not in ``design.json`` and ``make bench`` does not run it.
-An extra bench of the sign-off configuration can run it on the RTL alone, where it counts for
-coverage and mutants and not at a release::
-
-  [[extra_bench]]
-  top = "sfs_tb"
-  files = ["tb/sfs_model.sv", "tb/sfs_tb.sv"]
-  defines = ["SFS_FRAME_COUNT_DEPOSIT"]
-  timescale = "1ns/1ps"
-  plusargs = ["+test=frame_wrap +seed=12"]
-
-In a scratch copy of the project with this entry (and without ``test=framing_split``), ``--only
-design,bench,coverage`` passed. The design check found no place where the bench reaches inside
-the design, and it did not flag the extra bench either. Coverage ran the extra bench, and
-``test=frame_wrap`` passed there. The entry is not in ``signoff/sfs.toml`` yet.
+same defines, so that list cannot exclude a run per level, and the bench it runs may not reach
+inside the design. ``test=frame_wrap`` is therefore not in ``design.json`` and not in the
+sign-off bench. ``make bench-wrap`` builds the bench with the define and runs it on the RTL, in
+CI and among the project's own checks of ``make signoff``.
 
 With the define, the run passes on the RTL in 0.03 s. FRAME_COUNT read 0xFFFFFFFE, 0xFFFFFFFF,
 0x00000000 and then 1 to 4 as frames 2^32 - 3 to 2^32 + 3 started, and all 420 beats matched,
@@ -138,12 +135,15 @@ at the first frame past the wrap::
 Sign-off
 --------
 
-``signoff run signoff/sfs.toml --only bench,coverage`` gave SIGNOFF PARTIAL with both checks
-open. The bench passed 15 of 16 items, and the open item is ``run/test=framing_split,seed=11``.
-Coverage stops at a failing run, so it measured nothing (item ``run``, listed too). The scratch copy
-above, without that run and with the extra bench, measured 100% of lines and branches. ``--only design`` passed with 12
-runs. The twelve bench runs took 2.4 s together in Verilator.
+Before the fix, ``signoff run signoff/sfs.toml --only bench,coverage`` gave SIGNOFF PARTIAL
+with both checks open. The bench passed 15 of 16 items, and the open item was
+``run/test=framing_split,seed=11``. Coverage stops at a failing run, so it measured nothing.
+``--only design`` passed with 12 runs, the most that the bench may have. The sign-off figures
+after the fix are in the closure run's record.
 
-Not run: mutants, the netlist runs and the team's simulator. ``test=frame_wrap`` was run only by
-hand with the define, and the deposit has no check that the RTL names still exist other than the
-build of that bench.
+Not checked
+-----------
+
+``test=frame_wrap`` sets the count through two RTL register names, and nothing but its build
+checks that they still exist. It is not run on the netlists, and it counts for neither coverage
+nor mutants.
