@@ -23,9 +23,20 @@ if {$markers > 0} {
 }
 
 # Write the database, the DEF and the netlist
-# The fillers and taps carry no logic and stay out of the netlist.
+# The fillers and taps carry no logic and stay out of the netlist. They have
+# no timing view, so their masters are found in the database by name.
 save_stage final
-write_verilog -remove_cells [get_lib_cells $netlist_skipped_cells] $build_dir/final.v
+set skipped_masters {}
+foreach library [[ord::get_db] getLibs] {
+  foreach master [$library getMasters] {
+    foreach pattern $netlist_skipped_cells {
+      if {[string match $pattern [$master getName]]} {
+        lappend skipped_masters [$master getName]
+      }
+    }
+  }
+}
+write_verilog -remove_cells $skipped_masters $build_dir/final.v
 puts "finish: wrote $build_dir/final.v"
 
 # Report on the extracted wires
