@@ -77,18 +77,18 @@ foreach name $fifo_macros place $fifo_places {
 # Five columns of two between the lane array and the east strip, with the
 # width that is left split between the two channels. Columns 1 and 2 face
 # channel A, columns 3 and 4 face channel B and column 5 faces the east strip;
-# columns 2 and 3, and 4 and 5, stand back to back. Plane p goes to column
-# p div 2, the even plane in the south.
+# columns 2 and 3, and 4 and 5, stand back to back with macro_pair_gap between
+# them. Plane p goes to column p div 2, the even plane in the south.
 lassign [macro_size [lindex $plane_macros 0]] plane_width plane_height
 set plane_west [expr {$core_x0 + $plane_zone_west}]
 set plane_east [expr {$core_x1 - $east_strip_width}]
-set channel_width [expr {($plane_east - $plane_west - 5 * $plane_width) / 2.0}]
+set channel_width [expr {($plane_east - $plane_west - 5 * $plane_width - 2 * $macro_pair_gap) / 2.0}]
 set channel_width [expr {floor($channel_width / $site_width) * $site_width}]
 set column_x [list [snap_x $plane_west]]
 lappend column_x [snap_x [expr {[lindex $column_x 0] + $plane_width + $channel_width}]]
-lappend column_x [expr {[lindex $column_x 1] + $plane_width}]
+lappend column_x [expr {[lindex $column_x 1] + $plane_width + $macro_pair_gap}]
 lappend column_x [snap_x [expr {[lindex $column_x 2] + $plane_width + $channel_width}]]
-lappend column_x [expr {[lindex $column_x 3] + $plane_width}]
+lappend column_x [expr {[lindex $column_x 3] + $plane_width + $macro_pair_gap}]
 set column_orientation {MY R0 MY R0 MY}
 puts [format "macros: plane zone %.2f to %.2f um, channels %.2f um wide" $plane_west $plane_east $channel_width]
 set plane 0

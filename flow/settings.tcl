@@ -79,9 +79,13 @@ set plane_zone_west 160.0
 set east_strip_width 15.0
 
 # Macro placement
+# Plane macros that stand back to back keep two sites apart. Their M4
+# obstructions fill them to the edge, and the kit asks 0.072 um between wide
+# M4 shapes, which abutting macros break.
 set macro_halo 2.0
 set mouth_depth 4.0
 set macro_grid_y 0.048
+set macro_pair_gap 0.108
 
 # Pins
 # Each group of ports takes a stretch of one edge, given as shares of that
