@@ -156,7 +156,7 @@ check-slvt-selftest:
 # ---------------------------------------------------------------------------
 
 KLAYOUT ?= klayout
-BACKEND_SETTINGS := $(SETTINGS) flow/timing.tcl $(wildcard tools/hooks/*.tcl)
+BACKEND_SETTINGS := $(SETTINGS) flow/timing.tcl flow/extract.tcl $(wildcard tools/hooks/*.tcl)
 
 # Time each stage with its peak memory, and show the stage reports
 STAGE_TIME = /usr/bin/time -f "runtime: %e s, peak memory: %M KB" -o $(BUILD)/$(1).runtime

@@ -214,7 +214,9 @@ set slvt_share_limit 0.35
 set route_adjustments {M2 0.25 M3 0.25 M4 0.25 M5 0.25 M6 0.25 M7 0.25}
 
 # Extraction
+# OpenROAD extracts in a session of its own, on a fixed thread count.
 set extraction_rules $platform_dir/rcx_patterns.rules
+set extraction_threads 4
 
 # ECO
 # Setup is repaired on the extracted wires with 10 ps in hand for the
@@ -222,9 +224,10 @@ set extraction_rules $platform_dir/rcx_patterns.rules
 set eco_setup_margin 10
 
 # Lane levelling
-# The lanes' worst setup slacks must agree within 20 ps on the routed design;
-# the ECO aims at 15 ps, for the difference between extractions.
-set lane_level_window 15
+# The lanes' worst setup slacks must agree within 20 ps on the routed design.
+# The ECO judges them on the same extraction as sign-off and aims at 10 ps,
+# so that a rebuild keeps 5 ps or more in hand.
+set lane_level_window 10
 set lane_level_rounds 30
 set lane_level_passes 6
 

@@ -240,13 +240,53 @@ proc report_timing_area {stage} {
   report_check_types -max_slew -max_capacitance -max_fanout -violators > $build_dir/${stage}_limits.rpt
 }
 
+# Give every cut layer the kit's resistance per cut
+# The technology LEF gives the cuts no resistance, so extraction would count
+# every via as a short. The kit's wire settings give each cut in kilohms, and
+# the database takes ohms.
+proc set_cut_resistances {} {
+  set tech [ord::get_db_tech]
+  set channel [open $::platform_dir/setRC.tcl]
+  set count 0
+  foreach line [split [read $channel] "\n"] {
+    if {[regexp {^\s*set_layer_rc\s+-via\s+(\S+)\s+-resistance\s+(\S+)} $line -> name kilohms]} {
+      set layer [$tech findLayer $name]
+      if {$layer eq "NULL"} {
+        error "timing: the kit's wire settings name an unknown cut layer $name"
+      }
+      $layer setResistance [expr {$kilohms * 1000.0}]
+      incr count
+    }
+  }
+  close $channel
+  if {!$count} {
+    error "timing: no cut resistance in $::platform_dir/setRC.tcl"
+  }
+  return $count
+}
+
 # Extract the routed wires for every corner and mode
 # The kit has one set of rules; each scene reads the same SPEF, so that none
-# keeps estimated wires.
+# keeps estimated wires. OpenROAD extracts the layout from its DEF in a
+# session of its own, as sign-off does, because the router's own extraction
+# judged the lanes' slack spread 4 ps tighter than sign-off on the same
+# layout.
 proc extract_corners {stage} {
-  global build_dir extraction_rules
-  extract_parasitics -ext_model_file $extraction_rules
-  write_spef $build_dir/$stage.spef
+  global build_dir extraction_threads
+  write_def $build_dir/${stage}_extract.def
+  set log $build_dir/${stage}_extract.log
+  set extractor openroad
+  if {[info exists ::env(OPENROAD)]} {
+    set extractor $::env(OPENROAD)
+  }
+  if {[catch {exec env EXTRACT_DEF=$build_dir/${stage}_extract.def EXTRACT_SPEF=$build_dir/$stage.spef \
+      $extractor -exit -no_splash -threads $extraction_threads flow/extract.tcl > $log 2>@1} message]} {
+    error "$stage: extraction failed, see $log: $message"
+  }
+  if {![file exists $build_dir/$stage.spef] || [file size $build_dir/$stage.spef] == 0} {
+    error "$stage: extraction wrote no parasitics, see $log"
+  }
+  file delete $build_dir/${stage}_extract.def
   foreach scene [sta::scenes] {
     read_spef -corner [$scene name] $build_dir/$stage.spef
   }
