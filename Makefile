@@ -273,11 +273,16 @@ bench-wrap:
 check-flow: $(BUILD)/final.odb
 	$(TCLSH) scripts/check_flow.tcl $(BUILD)/final.log signoff/pending
 
-# The report check must fail a report with a setup miss and clock misses
+# The report check must fail each damaged report
+# One has a setup miss and clock misses, one a shift-mode skew over the limit
+# under a passing verdict.
 check-flow-selftest:
-	@if $(TCLSH) scripts/check_flow.tcl tests/cases/check_flow/missed_final.log signoff/pending > build/check_flow_case.log 2>&1; then \
-		echo "check-flow-selftest: FAIL the report check passed tests/cases/check_flow/missed_final.log"; exit 1; \
-	fi; grep FAIL build/check_flow_case.log | sed 's/^/  /'; echo "check-flow-selftest: the damaged report failed"
+	@for case in tests/cases/check_flow/*.log; do \
+		echo "check-flow-selftest: $$case"; \
+		if $(TCLSH) scripts/check_flow.tcl $$case signoff/pending > build/check_flow_case.log 2>&1; then \
+			echo "check-flow-selftest: FAIL the report check passed $$case"; exit 1; \
+		fi; grep FAIL build/check_flow_case.log | sed 's/^/  /'; \
+	done; echo "check-flow-selftest: every damaged report failed"
 
 # Function, the flow to GDS with its own checks, and the early sign-off
 ci: ci-signoff gds ci-checks ci-early

@@ -154,27 +154,39 @@ proc lane_stage_pins {stage} {
   return $pins
 }
 
+# Report insertion and skew of one clock in one scene, and return its mean
+proc report_tree {stage clock scene} {
+  global insertion_limit skew_limit
+  set values [dict values [clock_arrivals $clock $scene]]
+  set low [tcl::mathfunc::min {*}$values]
+  set high [tcl::mathfunc::max {*}$values]
+  set average [mean $values]
+  set verdict [expr {$high <= $insertion_limit && $high - $low <= $skew_limit ? "pass" : "FAIL"}]
+  puts [format "%s: %s %s %d sinks, insertion %.1f to %.1f ps, mean %.1f, skew %.1f ps (limits %g and %g): %s" \
+    $stage $clock $scene [llength $values] $low $high $average [expr {$high - $low}] $insertion_limit $skew_limit $verdict]
+  return $average
+}
+
 # Report the clock trees
 # Insertion and skew count registers and memories, midway between early and
-# late arrival. The lane figure is the spread across lanes of the mean E3
+# late arrival, in both modes. Scan shift holds scan_en high, which opens
+# every clock gate. The lane figure is the spread across lanes of the mean E3
 # arrival less the mean E2 arrival of each lane.
 proc report_clocks {stage} {
-  global insertion_limit skew_limit port_window lane_spread_limit balance_window
+  global port_window lane_spread_limit balance_window
   set e2 [lane_stage_pins e2]
   set e3 [lane_stage_pins e3]
   set crossing [crossing_registers]
   set figures [dict create]
+  foreach scene {shift_slow shift_fast} {
+    foreach clock {clk_core clk_reg} {
+      report_tree $stage $clock $scene
+    }
+  }
   foreach corner {slow fast} {
     foreach clock {clk_core clk_reg} {
-      set arrivals [clock_arrivals $clock $corner]
-      set values [dict values $arrivals]
-      set low [tcl::mathfunc::min {*}$values]
-      set high [tcl::mathfunc::max {*}$values]
-      set average [mean $values]
+      set average [report_tree $stage $clock $corner]
       dict set figures $clock $corner $average
-      set verdict [expr {$high <= $insertion_limit && $high - $low <= $skew_limit ? "pass" : "FAIL"}]
-      puts [format "%s: %s %s %d sinks, insertion %.1f to %.1f ps, mean %.1f, skew %.1f ps (limits %g and %g): %s" \
-        $stage $clock $corner [llength $values] $low $high $average [expr {$high - $low}] $insertion_limit $skew_limit $verdict]
       set worst 0.0
       set worst_pin ""
       set ports [port_registers $clock]

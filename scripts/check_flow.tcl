@@ -4,7 +4,7 @@
 set log_file [lindex $argv 0]
 set pending_file [lindex $argv 1]
 if {$log_file eq "" || $pending_file eq ""} {
-  puts "check_flow: FAIL usage: tclsh check_flow.tcl FINAL_LOG PENDING"
+  puts "check_flow: FAIL usage: tclsh check_flow.tcl FINAL_LOG PENDING ?SETTINGS?"
   exit 1
 }
 
@@ -21,6 +21,26 @@ if {[file exists $pending_file]} {
     }
   }
   close $channel
+}
+
+# Read the clock limits from the flow's settings
+set settings_file [lindex $argv 2]
+if {$settings_file eq ""} {
+  set settings_file flow/settings.tcl
+}
+if {![file exists $settings_file]} {
+  puts "check_flow: FAIL $settings_file is missing"
+  exit 1
+}
+set channel [open $settings_file]
+set settings [read $channel]
+close $channel
+foreach name {insertion_limit skew_limit} {
+  if {![regexp -line "^set $name (\[0-9.\]+)\$" $settings -> value]} {
+    puts "check_flow: FAIL no $name in $settings_file"
+    exit 1
+  }
+  set $name $value
 }
 
 if {![file exists $log_file]} {
@@ -52,6 +72,7 @@ proc finding_key {line} {
 set failures 0
 set seen_scenes {}
 set seen_checks 0
+set seen_trees {}
 
 # Judge each report line of the final stage
 foreach line $lines {
@@ -72,6 +93,14 @@ foreach line $lines {
       }
     }
     continue
+  }
+  if {[regexp {^final: (clk_core|clk_reg) (\S+) [0-9]+ sinks, insertion (-?[0-9.]+) to (-?[0-9.]+) ps, mean -?[0-9.]+, skew (-?[0-9.]+) ps} \
+      $line -> clock scene low high skew]} {
+    lappend seen_trees $clock,$scene
+    if {($high > $insertion_limit || $skew > $skew_limit) && "flow_clock_tree" ni $excused} {
+      puts "check_flow: FAIL $clock $scene insertion up to $high ps and skew $skew ps, over $insertion_limit and $skew_limit ps"
+      incr failures
+    }
   }
   if {[regexp {: pass$} $line]} {
     incr seen_checks
@@ -103,6 +132,14 @@ foreach scene {slow fast shift_slow shift_fast} {
   if {$scene ni $seen_scenes} {
     puts "check_flow: FAIL no slack line for $scene in $log_file"
     incr failures
+  }
+}
+foreach scene {slow fast shift_slow shift_fast} {
+  foreach clock {clk_core clk_reg} {
+    if {"$clock,$scene" ni $seen_trees} {
+      puts "check_flow: FAIL no insertion and skew line for $clock in $scene in $log_file"
+      incr failures
+    }
   }
 }
 if {$seen_checks == 0} {
