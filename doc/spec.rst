@@ -881,9 +881,10 @@ Both clocks enter at the southwest corner. The farthest sink, at the northeast c
 plane buffer, is about 570 um away along the routes. Insertion delay must stay within 380 ps
 and skew within 60 ps on each clock, with the macros counted.
 
-A trunk runs from the corner to a root near the centre of the sinks on M6 and M7, with double
-width and spacing, and a balanced tree follows it. The SRAM clock pins hang on the register
-tree, not on a tree of their own, because scattered SRAMs on their own tree spread by over
+A trunk runs from the corner to a root near the centre of the sinks on M6 and M7, at twice the
+spacing, and a balanced tree follows it. Twice the least width of M6 and M7 is not in those
+layers' table of widths, so the trunk keeps the least width. The SRAM clock pins hang on the
+register tree, not on a tree of their own, because scattered SRAMs on their own tree spread by over
 150 ps and run hold repair out of buffers. The leaf level of the lane array is scripted. Each
 slice has its own leaf buffers at the same place in every slice, on one balanced spine, so that
 the E3 minus E2 arrival difference agrees across lanes within 5 ps.

@@ -503,8 +503,12 @@ unset_dont_touch [get_cells $scripted]
 # Balance the register clock to the core clock
 balance_register_clock cts {estimate_parasitics -placement}
 
-# Route the trunks wide on the upper layers
-create_ndr -name clock_trunk -width {M1:M5 *1 M6:M7 *2} -spacing {M1:M5 *1 M6:M7 *2}
+# Space the trunks wide on the upper layers
+# Twice the least width of M6 and M7 is not in their table of widths, and the
+# router would lay such wires at the least width and drop the spacing too, so
+# the trunks keep the least width and take twice the spacing. Every layer is
+# named, so that none takes a default.
+create_ndr -name clock_trunk -width {M1:Pad *1} -spacing {M1:M5 *1 M6:M7 *2 M8:Pad *1}
 rule_trunks
 
 save_stage cts_tree

@@ -154,10 +154,10 @@ proc fast_libraries {flavours} {
 
 # Clock tree
 # Both trunks run from the clock pins at the southwest corner north along the
-# west strip and then east to the centre of their sinks, on M6 and M7 at twice
-# the width and spacing. A buffer at the pin drives the whole trunk to the
-# root, since each further stage costs more than the wire it shortens. Every
-# clock cell is SLVT.
+# west strip and then east to the centre of their sinks, on M6 and M7 at the
+# least width and twice the spacing. A buffer at the pin drives the whole trunk
+# to the root, since each further stage costs more than the wire it shortens.
+# Every clock cell is SLVT.
 set clock_buffers {BUFx4_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx24_ASAP7_75t_SL}
 set trunk_buffer BUFx24_ASAP7_75t_SL
 set trunk_spacing 400.0

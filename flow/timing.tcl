@@ -328,10 +328,10 @@ proc trunk_chain {clock} {
   list $nets $pads
 }
 
-# Route the trunks wide on the upper layers
+# Space the trunks wide on the upper layers
 # Every net from the buffer at each clock pin up to the root, through the
-# padding, gets twice the width and spacing; where the tool can hold a net to
-# some layers, the trunk nets keep to M6 and M7.
+# padding, keeps the least width at twice the spacing; where the tool can
+# hold a net to some layers, the trunk nets keep to M6 and M7.
 proc rule_trunks {} {
   global trunk_layers
   set ::trunk_nets {}
@@ -341,7 +341,7 @@ proc rule_trunks {} {
       assign_ndr -ndr clock_trunk -net [$net getName]
       lappend ::trunk_nets [$net getName]
     }
-    puts "clocks: $clock trunk of [llength $nets] nets at twice the width and spacing"
+    puts "clocks: $clock trunk of [llength $nets] nets at twice the spacing"
   }
   run_hooks trunk_layers
 }
