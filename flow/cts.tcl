@@ -503,6 +503,9 @@ unset_dont_touch [get_cells $scripted]
 # Balance the register clock to the core clock
 balance_register_clock cts {estimate_parasitics -placement}
 
+# Bring the port registers to the mean
+center_port_leaves cts {estimate_parasitics -placement}
+
 # Space the trunks wide on the upper layers
 # Twice the least width of M6 and M7 is not in their table of widths, and the
 # router would lay such wires at the least width and drop the spacing too, so

@@ -24,6 +24,7 @@ foreach inst [$block getInsts] {
 # what they touch again at its end.
 global_route -start_incremental
 balance_register_clock eco {}
+center_port_leaves eco {}
 rule_trunks
 repair_limits
 repair_timing -setup -repair_tns 100 -setup_margin $eco_setup_margin

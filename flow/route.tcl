@@ -34,6 +34,7 @@ report_timing_area groute_first
 # end of the session.
 global_route -start_incremental
 balance_register_clock groute {estimate_parasitics -global_routing}
+center_port_leaves groute {estimate_parasitics -global_routing}
 rule_trunks
 repair_limits
 repair_timing -setup -repair_tns 100

@@ -201,6 +201,8 @@ set pad_buffers {BUFx24_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL B
 set insertion_limit 380
 set skew_limit 60
 set port_window 20
+set port_leaf_tolerance 10
+set port_branch_levels 3
 set balance_window 10
 set lane_spread_limit 5
 

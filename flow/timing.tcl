@@ -419,6 +419,111 @@ proc balance_register_clock {stage refresh} {
     $stage $start [llength $pads] [clock_gap slow $crossing] [clock_gap fast $crossing]]
 }
 
+# Size the clock branches of the port registers to the clock's mean arrival
+# The tree builder balances a gated branch only coarsely: a leaf that spans a
+# sparse stretch of the west strip came out 23 ps late on the routed wires,
+# and the whole branch behind the coefficient port gate 12 to 18 ps late.
+# Each leaf buffer that clocks port registers, scripted cells aside, takes the
+# size from clock_buffers that brings its farthest port register nearest the
+# clock's mean arrival at both corners, where that register lies over
+# port_leaf_tolerance from the mean. The buffers above them follow, level by
+# level up to port_branch_levels, where every load of the buffer leads to port
+# registers, so that no other register moves with them. The refresh command
+# brings the parasitics up to date after each change.
+proc center_port_leaves {stage refresh} {
+  global port_branch_levels
+  set block [ord::get_db_block]
+  set resized 0
+  set checked 0
+  foreach clock {clk_core clk_reg} {
+    set nodes [dict create]
+    foreach pin [port_registers $clock] {
+      set inst [$block findInst [get_full_name [get_cells -of_objects $pin]]]
+      set leaf [clock_driver [$inst findITerm [get_property $pin lib_pin_name]]]
+      if {$leaf ne ""} {
+        dict lappend nodes [$leaf getName] $pin
+      }
+    }
+    set means {}
+    foreach corner {slow fast} {
+      dict set means $corner [mean [dict values [clock_arrivals $clock $corner]]]
+    }
+    for {set level 0} {$level < $port_branch_levels} {incr level} {
+      set parents [dict create]
+      set children [dict create]
+      dict for {name pins} $nodes {
+        incr checked
+        incr resized [size_port_buffer $stage $clock $level [$block findInst $name] $pins $means $refresh]
+        set parent [clock_driver [[$block findInst $name] findITerm A]]
+        if {$parent ne ""} {
+          dict lappend parents [$parent getName] {*}$pins
+          dict lappend children [$parent getName] $name
+        }
+      }
+      set nodes [dict create]
+      dict for {name pins} $parents {
+        set loads [lmap pin [[[[$block findInst $name] findITerm Y] getNet] getITerms] { if {[$pin isOutputSignal]} continue; [$pin getInst] getName }]
+        if {[llength [lsort -unique $loads]] == [llength [lsort -unique [dict get $children $name]]]} {
+          dict set nodes $name $pins
+        }
+      }
+    }
+  }
+  puts "$stage: $checked port register clock buffers checked, $resized resized"
+}
+
+# Find the clock buffer that drives a pin, unless it is a scripted cell
+proc clock_driver {pin} {
+  set net [$pin getNet]
+  if {$net eq "NULL" || [set driver [$net getFirstOutput]] eq "NULL"} {
+    return ""
+  }
+  set inst [$driver getInst]
+  if {![string match BUF* [[$inst getMaster] getName]] || [regexp {^(lane_|memory_leaf_|clk_core_|clk_reg_)} [$inst getName]]} {
+    return ""
+  }
+  return $inst
+}
+
+# Size one clock buffer for the port registers below it
+proc size_port_buffer {stage clock level buffer pins means refresh} {
+  global clock_buffers port_leaf_tolerance
+  set before [lindex [port_leaf_offsets $clock $pins $means] 1]
+  if {$before <= $port_leaf_tolerance} {
+    return 0
+  }
+  set original [[$buffer getMaster] getName]
+  set choices {}
+  foreach master $clock_buffers {
+    $buffer swapMaster [[ord::get_db] findMaster $master]
+    eval $refresh
+    lappend choices [list [lindex [port_leaf_offsets $clock $pins $means] 1] $master]
+  }
+  set master [lindex [lsort -real -index 0 $choices] 0 1]
+  $buffer swapMaster [[ord::get_db] findMaster $master]
+  eval $refresh
+  set after [lindex [port_leaf_offsets $clock $pins $means] 1]
+  puts [format "%s: %s level %d buffer %s of %d port registers from %s to %s, farthest %.1f ps from the mean, now %.1f ps" \
+    $stage $clock $level [$buffer getName] [llength $pins] $original $master $before $after]
+  expr {$master ne $original}
+}
+
+# Measure port registers against the clock's mean at both corners
+# Returns the larger offset of their mean and the farthest register's offset.
+proc port_leaf_offsets {clock pins means} {
+  set centre 0.0
+  set farthest 0.0
+  foreach corner {slow fast} {
+    set arrivals [dict values [clock_arrivals $clock $corner $pins]]
+    set average [dict get $means $corner]
+    set centre [expr {max($centre, abs([mean $arrivals] - $average))}]
+    foreach arrival $arrivals {
+      set farthest [expr {max($farthest, abs($arrival - $average))}]
+    }
+  }
+  list $centre $farthest
+}
+
 # Count the entries of a router's report
 proc report_entries {file} {
   set entries 0
