@@ -302,8 +302,11 @@ signoff: gds views
 	$(MAKE) signoff-command
 	$(MAKE) own-checks
 
+# SIGNOFF_ARGS=--record writes the run's figures to runs/signoff.csv
+SIGNOFF_ARGS ?=
+
 signoff-command:
-	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j 4
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j 4 $(SIGNOFF_ARGS)
 
 own-checks:
 	$(MAKE) -k bench-wrap check-flow check-floorplan scan-sim four-state check-slvt equiv check-slices \
