@@ -203,6 +203,8 @@ set skew_limit 60
 set port_window 20
 set port_leaf_tolerance 10
 set port_branch_levels 3
+# Sign-off holds clock edges to 60 ps at TT, which is about 80 ps at SS.
+set port_leaf_slew 50
 set balance_window 10
 set lane_spread_limit 5
 

@@ -486,17 +486,24 @@ proc clock_driver {pin} {
 }
 
 # Size one clock buffer for the port registers below it
+# A leaf may also clock other registers, so no size is taken that slows the
+# clock edge at any of its loads past port_leaf_slew at the slow corner, or
+# past its slew as built where that is more.
 proc size_port_buffer {stage clock level buffer pins means refresh} {
-  global clock_buffers port_leaf_tolerance
+  global clock_buffers port_leaf_tolerance port_leaf_slew
   set before [lindex [port_leaf_offsets $clock $pins $means] 1]
   if {$before <= $port_leaf_tolerance} {
     return 0
   }
   set original [[$buffer getMaster] getName]
+  set allowed [expr {max($port_leaf_slew, [load_slew $buffer])}]
   set choices {}
   foreach master $clock_buffers {
     $buffer swapMaster [[ord::get_db] findMaster $master]
     eval $refresh
+    if {$master ne $original && [load_slew $buffer] > $allowed} {
+      continue
+    }
     lappend choices [list [lindex [port_leaf_offsets $clock $pins $means] 1] $master]
   }
   set master [lindex [lsort -real -index 0 $choices] 0 1]
@@ -506,6 +513,17 @@ proc size_port_buffer {stage clock level buffer pins means refresh} {
   puts [format "%s: %s level %d buffer %s of %d port registers from %s to %s, farthest %.1f ps from the mean, now %.1f ps" \
     $stage $clock $level [$buffer getName] [llength $pins] $original $master $before $after]
   expr {$master ne $original}
+}
+
+# Find the slowest clock edge at the loads of a buffer, in ps
+proc load_slew {buffer} {
+  set worst 0.0
+  foreach pin [[[$buffer findITerm Y] getNet] getITerms] {
+    if {![$pin isOutputSignal]} {
+      set worst [expr {max($worst, [get_property [sta::find_pin [$pin getName /]] slew_max])}]
+    }
+  }
+  return $worst
 }
 
 # Measure port registers against the clock's mean at both corners
