@@ -102,7 +102,9 @@ Figures marked modelled came from small cycle models of the plan, not from the R
        arrival, and a 0 to 55 ps spread that meets the skew limit puts the west input and east
        output registers, farthest from the root, about 35 ps out.
      - serious
-     - A check at the clock tree stage of a 20 ps window for port registers at SS and FF.
+     - A check at the clock tree stage of a 20 ps window for port registers at SS and FF, and
+       the clock buffers of the port registers sized to the clock's mean arrival at the clock
+       tree, global route and ECO stages.
      - The clock report of the finish stage at SS and FF, held by ``scripts/check_flow``, and
        the clocks check of the sign-off run
    * - R12
@@ -201,3 +203,35 @@ lane count) changed the architecture and had a second review of the same kind.
      - ``s_axil_rdata`` AND-gated with the synchronized reset.
      - Fixed in the design.
      - ``test=reset_reg``
+
+Two gaps were found later by directed tests, not by a review. They are listed here with their
+fixes.
+
+.. list-table:: Findings of later tests
+   :header-rows: 1
+   :widths: 5 30 8 22 15 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Resolution
+     - Covered by
+   * - T1
+     - A frame start in the middle of a row splits the beat ahead of it at 24 lanes. The tail of
+       that beat lies in the head lane-cycle, which becomes fill, so a ``tlast`` on it was never
+       checked and ``pixel_tlast_error`` or ``coef_frame_error`` stayed clear in five of nine
+       cases.
+     - minor
+     - A beat is checked with the lane-cycle that takes its first group, and the issue unit also
+       checks the head of the fill lane-cycle that a mid-row frame start begins.
+     - Fixed in the specification and the design.
+     - ``test=framing_split``
+   * - T2
+     - The frame count's wrap was not specified. A start plane taken from FRAME_COUNT mod 10
+       would jump from 5 to 0 at frame 2^32, since 2^32 is not a multiple of 10.
+     - minor
+     - FRAME_COUNT holds (f + 1) mod 2^32, and the start plane, the dither index and the
+       row-pair order follow f across the wrap.
+     - Resolved in the specification, with no change to the hardware.
+     - ``test=frame_wrap`` (``make bench-wrap``, RTL only)

@@ -211,6 +211,21 @@ routed skew, lane spread and final slack are not known. The memories are
 abstract views, so whether a real memory of this size may abut is not known
 either.
 
+Warnings after the fixes
+------------------------
+
+The same count on the logs of the closing run's build (commit 10d9810, built
+from an empty folder) found 291 warning lines in 14 classes. ODB-1003,
+DRT-9919, DRT-9973, DRT-9957 and STA-0354 are gone. The classes that stand
+have the counts and causes above, with one change: GRT-1345 rose from 2 to
+138 lines at global route. The port leaves are now sized inside the
+incremental session of global route, and every size tried moves the pins of
+a leaf's nets off their routes until the session ends and routes them again,
+which it does. The flow's own FAIL lines are down to the four of the register
+clock's balance on the routes that the detailed router leaves (+24.1 ps at
+SS, +19.6 ps at FF), which the ECO balances to the figures of the closing
+run's record.
+
 Notes of the sign-off report
 ----------------------------
 
