@@ -87,8 +87,8 @@ Figures marked modelled came from small cycle models of the plan, not from the R
      - serious
      - Scripted leaf buffers at the same place in every slice on one balanced spine, and a check
        that the E3 minus E2 arrival agrees across lanes within 5 ps.
-     - The clock report of the finish stage (E3 minus E2 spread 0.92 ps), held to its limit by
-       ``scripts/check_flow``, and the lane slack spread by ``scripts/check_slices``
+     - The clock report of the finish stage (E3 minus E2 spread 0.47 ps in the closing run),
+       held to its limit by ``scripts/check_flow``, and the lane slack spread by ``scripts/check_slices``
    * - R10
      - Because the scan flip-flop has only QN, stitching by location adds about 3 fF to a
        multiplier input register in some lanes and not in others, about 18 ps at SS in LVT.
@@ -149,7 +149,8 @@ Figures marked modelled came from small cycle models of the plan, not from the R
        (estimate).
      - minor
      - Both clocks balanced and checked at SS and FF.
-     - The register clock balance of the finish stage at SS and FF (+2.8 and -2.3 ps), held by
+     - The register clock balance of the finish stage at SS and FF (+0.7 and +2.8 ps in the
+       closing run), held by
        ``scripts/check_flow``
 
 The refinements that followed (the reset synchronizer, the framing rules, the enable and the

@@ -10,7 +10,8 @@ that the stage does not have. Each record in this folder gives the failing paths
 lines, the diagnosis, the fix and the figures before and after.
 
 The RTL was frozen at commit ce29826, after the first full flow to GDS, with the outline fixed
-at a core of 380.16 x 190.08 um.
+at a core of 380.16 x 190.08 um. Its one change since, at commit 06505c0, checks ``tlast`` on
+the beat that a mid-row frame start splits, for the failing test of ``bench_framing_wrap.rst``.
 
 .. list-table::
    :header-rows: 1
@@ -178,3 +179,48 @@ at a core of 380.16 x 190.08 um.
      - 0
      - 46,670
      - 38eeb3d
+   * - Split beats and frame count wrap (``bench_framing_wrap.rst``)
+     - RTL
+     - --
+     - --
+     - --
+     - --
+     - --
+     - --
+     - 06505c0
+   * - Warnings by class, plane macro pairs (``warnings.rst``)
+     - flow logs
+     - --
+     - --
+     - --
+     - --
+     - --
+     - --
+     - 6e0545f
+   * - Hold buffers by endpoint class (``hold_buffers.rst``)
+     - global route
+     - +9.7
+     - 0
+     - +10.3
+     - 0
+     - --
+     - --
+     - 6e0545f
+   * - First closing attempt, clock slew at TT failed (``closure.rst``)
+     - sign-off
+     - +44.0
+     - 0
+     - +10.3
+     - 0
+     - 0
+     - 46,757
+     - 10d9810
+   * - Closing run, SIGNOFF PASS (``closure.rst``)
+     - sign-off
+     - +36.8
+     - 0
+     - +10.1
+     - 0
+     - 0
+     - 46,718
+     - 21bb721
