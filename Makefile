@@ -206,14 +206,21 @@ $(BUILD)/final.gds: $(BUILD)/final.odb flow/gds.py flow/settings.tcl
 	$(call STAGE_TIME,gds) $(KLAYOUT) -zz -r flow/gds.py -rd def_file=$(BUILD)/final.def -rd gds_file=$@ 2>&1 \
 		| tee $(BUILD)/gds.log | $(STAGE_PROGRESS)
 
-# Hand-off views: abstract, timing model at each corner, netlist, parasitics, constraints, GDS
-views: $(BUILD)/views/sfs_fast.lib
+# Hand-off views: abstract, timing model at each corner, netlist, parasitics,
+# constraints of both modes, GDS, slice floorplan, and their manifest
+views: $(BUILD)/views/MANIFEST.txt
 
-$(BUILD)/views/sfs_slow.lib: $(BUILD)/final.gds flow/views.tcl
+$(BUILD)/views/sfs_slow.lib: $(BUILD)/final.gds flow/views.tcl $(CONSTRAINTS)
 	VIEW_CORNER=slow $(call layout_stage,flow/views.tcl) 2>&1 | tee $(BUILD)/views_slow.log | $(PROGRESS)
 
 $(BUILD)/views/sfs_fast.lib: $(BUILD)/views/sfs_slow.lib
 	VIEW_CORNER=fast $(call layout_stage,flow/views.tcl) 2>&1 | tee $(BUILD)/views_fast.log | $(PROGRESS)
+
+$(BUILD)/views/sfs_func.sdc: $(BUILD)/views/sfs_fast.lib
+	VIEW_CORNER=constraints $(call layout_stage,flow/views.tcl) 2>&1 | tee $(BUILD)/views_constraints.log | $(PROGRESS)
+
+$(BUILD)/views/MANIFEST.txt: $(BUILD)/views/sfs_func.sdc scripts/view_manifest.py
+	python3 scripts/view_manifest.py $(BUILD)/views
 
 # ---------------------------------------------------------------------------
 # Lane slice results

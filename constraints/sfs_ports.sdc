@@ -4,7 +4,12 @@
 set_load 3 [all_outputs]
 
 # Drive inputs
-set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
+# The hand-off timing models are written with ideal inputs, because a driving
+# cell here would be counted into every arc of the model, and the top times
+# its own drivers.
+if {![info exists ::views_ideal_inputs] || !$::views_ideal_inputs} {
+  set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
+}
 
 # Measure from the mean clock arrival
 source /opt/signoff/sdc.tcl
