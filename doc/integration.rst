@@ -2,45 +2,185 @@
 Shungite-SFS integration notes
 ==============================
 
-Shungite-SFS sits between the video pipeline, the calibration DMA and the panel's plane-write
-sink, and drives the whole 7,680 x 4,320 panel at 120 Hz from one instance. These notes give
-what the chip around the block must provide. The ports and registers are specified in the
-interface specification, and the function and the physical plan in the specification.
+Shungite-SFS (block ``sfs``) sits between the video pipeline, the calibration DMA and the
+panel's plane-write sink, and one instance drives the whole 7,680 x 4,320 panel at 120 Hz. It
+is a flat ASAP7 block of 384.48 x 194.40 um with fourteen SRAMs, a 1.35 GHz core clock and a
+675 MHz register clock. These notes give what the chip around the block must provide and what
+you receive with it. The ports and registers are specified in the interface specification, and
+the function and the physical plan in the specification. Every measured figure is collected in
+the last section, `Figures of the closing run`_.
+
+Hand-off views
+==============
+
+``make views`` writes the views of the final layout to ``build/flow/views``. They come from the
+same build as the sign-off run that passed, and ``MANIFEST.txt`` lists every file with its size,
+SHA-256 and the commit it was built from. Check the manifest against the files you receive
+before you use them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 50 28
+
+   * - File
+     - Content
+     - Corner and mode
+   * - ``sfs.gds``
+     - Layout of the block. The kit's memories have no layout, so the 14 memory instances are
+       empty cells, and rule checks treat them as black boxes.
+     - none
+   * - ``sfs.lef``
+     - Abstract with the outline, the 1,451 signal pins on M4 to M6, the supply pins on M9 and
+       obstructions on M1 to M9.
+     - none
+   * - ``sfs.v``
+     - The sign-off netlist, a copy of the finish stage's ``final.v``, with the scan chains
+       stitched and the hold buffers in. Fillers and taps are left out.
+     - none
+   * - ``sfs_slow.lib``
+     - Timing model of the block.
+     - SS, 0.63 V, 100 C, functional mode
+   * - ``sfs_fast.lib``
+     - Timing model of the block.
+     - FF, 0.77 V, 0 C, functional mode
+   * - ``sfs.spef``
+     - Parasitics of the final layout. One set of RC rules serves both corners.
+     - SS and FF
+   * - ``sfs_func.sdc``
+     - Constraints of the functional mode, as the timer holds them on the final layout.
+     - functional mode
+   * - ``sfs_shift.sdc``
+     - Constraints of scan shift.
+     - scan shift
+   * - ``sfs_slices.def``
+     - Floorplan after the slice stage, with the lane registers on their sites (see `Lane
+       slice floorplan`_).
+     - none
+   * - ``MANIFEST.txt``
+     - Size, SHA-256 and commit of every file above.
+     - none
+
+Each Liberty model is written in a session with only its own corner loaded, because with both
+corners loaded the fast model takes the slow clock-to-output delays. Both models cover the
+functional mode only. For timing scan shift at the top, use ``sfs.v`` with ``sfs.spef`` and
+``sfs_shift.sdc``.
+
+The kit's memory views are typical only (218 ps clock to output, 50 ps setup and hold), and the
+same views serve both corners. The figures that rest on them are therefore estimates: the timing
+of every path into or out of a memory, the power and the static IR drop. The memory clock pins
+also load the clock trees with their typical capacitance. Every port of the block goes to or
+comes from a register, never a memory, so the port arcs of the Liberty models do not pass
+through a memory view.
+
+Lane slice floorplan
+--------------------
+
+``flow/slices.tcl`` places the registers of the 24 correction lanes in horizontal slices, and
+``sfs_slices.def`` is the floorplan as that stage leaves it. It holds the outline, the rows,
+the pins, the 14 memories, the well taps, the power grid and the 3,192 lane registers, all
+fixed. The other cells are not placed yet. The zones below follow the specification, section
+Floorplan, and x counts from the west edge of the core, which lies 2.16 um inside the die.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 84
+
+   * - x (um)
+     - Zone
+   * - 0 to 12
+     - Port registers of both input streams, pixels in the south half and coefficients in the
+       north half.
+   * - 12 to 62
+     - Coefficient FIFO, two columns of two ``fakeram_256x128`` facing a 16 um channel with the
+       staging buffer, the bypass register and the read registers.
+   * - 62 to 90
+     - Pixel gearbox, issue unit, threshold unit and the register file near the AXI4-Lite pins.
+   * - 90 to 160
+     - Lane array, 24 slices of 28 rows stacked from south to north, lane l in slice l. Each
+       slice holds the stage columns E2 to E6 and the threshold register from west to east.
+   * - 160 to 365
+     - Plane buffer, five columns of two ``fakeram7_256x256`` with channels A and B between
+       them. Each plane's packer sits in the channel that its memory faces.
+   * - 365 to 380
+     - East strip with the last two packers, the merge of channels A and B and the output
+       registers.
+
+The slice script and the clock tree stage take the settings below from ``flow/settings.tcl``.
+The leaf buffers of the lane array are placed at the clock tree stage, so they are not in
+``sfs_slices.def``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 22 52
+
+   * - Setting
+     - Value
+     - Meaning
+   * - ``slice_count``
+     - 24
+     - Slices, one per lane.
+   * - ``slice_rows``
+     - 28
+     - Rows per slice (7.56 um). The even count gives every slice the same row orientations.
+   * - ``slice_columns``
+     - e2 0, e3 28, e4 44, e5 54, threshold 60.5, e6 63.5
+     - West edge of each stage column in um from the west edge of the lane zone.
+   * - ``slice_column_pitch``
+     - 1.728 um
+     - Pitch of the sub-columns. Bit i of a stage goes to sub-column i div 28, row i mod 28.
+   * - ``lane_leaf_groups``
+     - west: e2, e3. east: e4, e5, threshold, e6
+     - The columns that each of a slice's two leaf buffers clocks.
+   * - ``lane_leaf_row``
+     - 14
+     - Row of the slice in which both leaf buffers stand.
+   * - ``lane_leaf_buffers``
+     - BUFx12f, BUFx8, BUFx16f, BUFx24 (SLVT)
+     - Sizes tried for the west and east leaves. The pair whose two sides arrive closest
+       together is kept.
 
 Plane-write sink
 ================
 
 The sink on ``m_pln_*`` must accept at least one beat in two cycles of ``clk_core`` on average.
-A row of 23,040 subpixels leaves as 900 beats, and at a line time of 2,500 cycles that is 0.36
-beats per cycle, so the sink needs 1.4 times the data rate. A row then takes about 2,290 cycles
-against the goal of 2,500. A slower sink lengthens the row, because the block's input waits
-while the first row of each pair goes out (the specification, section Throughput). A sink that
-accepts 40% of cycles gives more than 2,700 cycles per row, over the line time.
+A row of 23,040 subpixels leaves as 900 beats, and at a line time of roughly 2,500 cycles that is
+0.36 beats per cycle, so the sink needs 1.4 times the data rate. The block's input waits while
+the first row of each pair goes out (the specification, section Throughput), so the sink's rate
+sets the row time. For a sink that accepts r beats per cycle, with r at most 0.5, a row takes
+about 900/r + 480 cycles, which is 2,280 at one beat in two cycles. Below about 0.45 beats per
+cycle a row takes longer than the goal of 2,500 cycles, and the block falls behind the line
+time. The workload run of the testbench uses a sink at one beat in two cycles, and its
+``row_cycles`` is in the figures of the closing run.
 
 The sink receives the bursts in the order of the specification, section Row scheduler, and must
-place each beat by ``m_pln_row`` and ``m_pln_plane``. Rows leave in pairs, and the order within a pair and the first plane of each row
-change from frame to frame when ``pair_rotate`` and ``plane_rotate`` are set.
+place each beat by ``m_pln_row`` and ``m_pln_plane``. Rows leave in pairs, and the order within a
+pair and the first plane of each row change from frame to frame when ``pair_rotate`` and
+``plane_rotate`` are set.
 
 Video source
 ============
 
-The block takes no input while the first row of a pair goes out, so the video source must buffer
-what arrives meanwhile. With the sink at one beat in two cycles that wait is 1,800 cycles, in
-which a source at one row per 2,500 cycles delivers about 520 beats (33 KB), about 0.72 of a
-row. With an always-ready sink the wait is 900 cycles and the buffer about 260 beats. The block
-takes up to 24 codes per cycle (one beat in 1.33 cycles) while it fills a row, and the source's
-buffer should deliver at that rate, or the row takes longer than the figures above.
+The block takes no input while the first row of a pair goes out, so the video source must
+buffer what arrives meanwhile. That wait is 900/r cycles for a sink of r beats per cycle. With
+the sink at one beat in two cycles it is 1,800 cycles, in which a source at one row of 720 beats
+per 2,500 cycles delivers about 520 beats (33 KB), about 0.72 of a row. With an always-ready
+sink the wait is 900 cycles and the buffer about 260 beats. Where the sink is slower than 0.45
+beats per cycle the buffer grows with every row, and the source must hold back the video
+pipeline.
 
+The block takes up to 24 codes per cycle (one beat in 1.33 cycles) while it fills a row, and the
+source's buffer should deliver at that rate, or the row takes longer than the figures above.
 The source must send whole rows of L/32 beats, set ``s_pix_tuser`` on the first beat of each
-frame and ``s_pix_tlast`` on the last beat of each row, and send the number of rows in FRAME.
+frame and ``s_pix_tlast`` on the last beat of each row, and send the number of rows set in
+FRAME.
 
 Calibration DMA
 ===============
 
 The DMA's framing must match the pixel framing beat for beat. It sends one calibration word per
 subpixel in the same order, sets ``s_coef_tuser`` on the first beat of each frame and
-``s_coef_tlast`` on the last beat of each row. Coefficient frame starts that differ from the pixel
-frame starts set ``coef_frame_error`` and end the frame. A misplaced ``tlast`` sets the
+``s_coef_tlast`` on the last beat of each row. Coefficient frame starts that differ from the
+pixel frame starts set ``coef_frame_error`` and end the frame. A misplaced ``tlast`` sets the
 same bit but changes nothing else.
 
 The DMA may run ahead of the pixels. The coefficient FIFO holds 256 beats and the staging
@@ -50,48 +190,145 @@ only keeps pace keeps its words on the bypass path, and the row takes 960 issue 
 Clocks
 ======
 
-Both clocks enter at the southwest corner of the block, where the chip's clock spine ends.
+Both clocks enter at the southwest corner of the block, where the chip's clock spine ends. The
+clock and reset pins sit on M5 within the first 12 um of the south edge, and the LEF abstract
+gives their exact places.
 
 .. list-table::
    :header-rows: 1
-   :widths: 40 60
+   :widths: 30 70
 
    * - Item
      - Requirement
    * - ``clk_core``
      - 1.35 GHz (740.7 ps).
    * - ``clk_reg``
-     - 675 MHz, ``clk_core`` divided by two outside the block, edge-aligned, so that it rises on
-       every second rising edge of ``clk_core``.
+     - 675 MHz, ``clk_core`` divided by two outside the block and edge-aligned, so that it rises
+       on every second rising edge of ``clk_core``.
    * - Arrival at the pins
      - The rising edges of both clocks arrive at the block's pins together. The block times the
        two as synchronous, so a difference at the pins uses up the margin of its paths between
        the domains.
    * - Insertion delay in the block
-     - At most 380 ps on each clock, which keeps the block balanced with the video pipeline.
+     - At most 380 ps on each clock, at SS and at FF, with the memories counted.
    * - Skew in the block
      - At most 60 ps on each clock.
    * - Scan shift
-     - 200 MHz on both clock ports.
+     - 200 MHz on both clock ports, edge-aligned, with ``scan_en`` high.
 
-The timing budgets of the ports (300 ps for pixels, 380 ps for coefficients, 330 ps for plane
-writes and 740 ps each way for AXI4-Lite) are given in the specification, section Timing
-budgets. The chip's paths to and from the block must fit them.
+The insertion cap keeps the block balanced with the video pipeline. To balance your tree, take
+the block's mean insertion delay of each clock at SS and at FF from the figures of the closing
+run, and clock the registers of the video source, the DMA and the sink at the same time as the
+block's registers.
+
+Inside the block, the ``clk_reg`` tree is padded so that its mean arrival matches that of the
+``clk_core`` registers beside the register file within 10 ps at SS and at FF. The two trees
+scale differently between the corners, so both corners are balanced and measured. With the
+clocks edge-aligned at the pins, the paths between the domains then see the phase that the
+constraints assume.
+
+In scan shift the same trees carry both clocks. ``scan_en`` opens every clock gate, and the
+gates pass the clock by the same arcs as in the functional mode, so insertion and skew measure
+the same in both modes.
+
+Port timing
+===========
+
+The specification's port budgets count from the mean clock arrival at the block's registers,
+not from the clock pin. The constraints take every port delay against the clock pin of a
+register that is clocked at the mean arrival of its clock, and the written ``sfs_func.sdc``
+names that register as the reference pin of each delay. For your paths this means that the
+clock at the block's registers is the pin arrival plus the block's mean insertion delay.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 38 10 14 19 19
+
+   * - Ports
+     - Clock
+     - Direction
+     - Outside, max
+     - Outside, min
+   * - ``s_pix_tdata``, ``s_pix_tvalid``, ``s_pix_tuser``, ``s_pix_tlast``
+     - core
+     - in
+     - 300 ps
+     - 0 ps
+   * - ``s_pix_tready``
+     - core
+     - out
+     - 300 ps
+     - 0 ps
+   * - ``s_coef_tdata``, ``s_coef_tvalid``, ``s_coef_tuser``, ``s_coef_tlast``
+     - core
+     - in
+     - 380 ps
+     - 0 ps
+   * - ``s_coef_tready``
+     - core
+     - out
+     - 380 ps
+     - 0 ps
+   * - ``m_pln_tdata``, ``m_pln_tvalid``, ``m_pln_tlast``, ``m_pln_row``, ``m_pln_plane``
+     - core
+     - out
+     - 330 ps
+     - 0 ps
+   * - ``m_pln_tready``
+     - core
+     - in
+     - 330 ps
+     - 0 ps
+   * - ``s_axil_*``
+     - reg
+     - in and out
+     - 740 ps
+     - 0 ps
+   * - ``scan_in``, ``scan_out``, scan shift only
+     - both
+     - in and out
+     - 1,000 ps
+     - 0 ps
+
+Every input goes into a register at the pin, and every output comes from one. The port
+registers lie within 20 ps of their clock's mean arrival at SS and at FF, so the mean stands
+for every one of them. Sign-off drove each input from a ``BUFx2_ASAP7_75t_R`` and loaded each
+output with 3 fF. The Liberty models are written with ideal inputs, because a driving cell would
+be counted into every arc, so your top times its own drivers and loads.
+
+The minimum of 0 ps means that your path to an input must not arrive before the mean clock
+arrival at the block's registers. The block pads its input paths for hold against that
+minimum, as `Hold buffers`_ describes.
 
 Resets
 ======
 
-``rst_core_n`` and ``rst_reg_n`` are asynchronous and active low. Each must stay low for at least
-four cycles of its own clock (2,963 ps for ``rst_core_n`` and 5,926 ps for ``rst_reg_n``), and
-its clock must run while it is low. The block synchronizes the release itself. The resets may
-assert and release in any order.
+``rst_core_n`` and ``rst_reg_n`` are asynchronous and active low, and each resets its own domain
+only. Each pin must stay low for a minimum time with its clock running, and the block
+synchronizes the release itself.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 30 40
+
+   * - Reset
+     - Minimum low time
+     - Domain
+   * - ``rst_core_n``
+     - 4 cycles of ``clk_core``, 2,963 ps
+     - ``clk_core``, the three streams
+   * - ``rst_reg_n``
+     - 4 cycles of ``clk_reg``, 5,926 ps
+     - ``clk_reg``, the register port and the registers
+
+The resets may assert and release in any order. The handshake outputs of a domain fall as soon
+as its reset pin falls. After the pin rises they are still low at edges 1 to 5 of the domain's
+clock, so the first transfer can complete at edge 6. The interface specification, section
+Resets, gives the exact timing.
 
 A core reset alone empties the block and realigns both streams at their next frame starts,
 while the registers keep their values. A register reset alone clears the registers, so the
-enable drops and the block stops taking input until software sets it again. The handshake
-outputs of a domain fall as soon as its reset pin falls, and rise no earlier than the fifth edge
-of its clock after the pin rises. The interface specification, section Resets, gives the exact
-timing.
+enable drops and the block stops taking input until software sets it again.
 
 Software
 ========
@@ -113,19 +350,200 @@ needed to recover, since the block realigns at the next frame start on both stre
 ``enable`` stops input without losing accepted beats, and setting it again resumes where the
 block stopped. To start afresh, use a core reset.
 
-Scan
-====
-
-The block has 16 scan chains on ``scan_in`` and ``scan_out``, whose lengths differ by at most one.
-Shift runs at 200 MHz on both clock ports with ``scan_en`` high. The tester must hold both resets
-inactive (high) during shift, because the four reset synchronizer flip-flops are outside the
-chains and would otherwise clear the domain. Lockup latches sit where a chain passes between the
-clocks. ``scan_en`` is low in functional mode. The chains are stitched by the layout flow, so the
-RTL ties ``scan_out`` low and only the layout's netlist has them.
-
 Power
 =====
 
-The block's supply pins are on M9. Static IR drop inside the block is held to 3% per rail, with
-3 mW per ``fakeram7_256x256`` and 1.5 mW per ``fakeram_256x128`` counted. The chip grid above
-must feed the M9 pins at the chip's bump pitch, and its own drop adds to the block's.
+The block's supply pins are on M9, as 19 VDD and 19 VSS straps across the full height, the two
+rails alternating. Static IR drop inside the block is held to 3% per rail, with 3 mW per
+``fakeram7_256x256`` and 1.5 mW per ``fakeram_256x128`` counted. The analysis fed the grid at a
+micro-bump array, not over every strap, and your chip grid must feed the M9 pins at least as
+densely as the pattern below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Item
+     - Pattern
+   * - Bumps per rail
+     - 36, in 9 columns and 4 rows
+   * - Columns
+     - Every second M9 strap of the rail, 43.2 um apart
+   * - Rows
+     - 50 um apart, the VSS rows a quarter pitch (12.5 um) below the VDD rows
+   * - Bump pad
+     - 16 um, feeding its strap along 16 um (9 points 2 um apart)
+   * - Feed points
+     - 324 per rail, listed under ``[power]`` in ``signoff/sfs.toml``
+
+``scripts/power_sources.py`` writes these points from the power grid stage's DEF. The
+analysis holds the bumps at an ideal supply of 0.7 V. Your grid's own drop to the bumps adds to
+the block's, so the chip's limit must be shared between your grid and the block.
+
+Scan
+====
+
+The block has 16 scan chains on ``scan_in`` and ``scan_out``, whose lengths differ by at most
+one, with ``scan_en`` as the shift enable. The scan ports are on M5 in the east half of the
+south edge.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 10 10 60
+
+   * - Port
+     - Dir
+     - Width
+     - Use
+   * - ``scan_en``
+     - in
+     - 1
+     - High in shift, low in functional mode. It also opens every clock gate.
+   * - ``scan_in``
+     - in
+     - 16
+     - Chain n on bit n.
+   * - ``scan_out``
+     - out
+     - 16
+     - Last register of chain n on bit n, meaningful only in shift.
+
+Shift runs at 200 MHz on both clock ports with ``scan_en`` high. The tester must hold both
+resets inactive (high) during shift, because the four reset synchronizer flip-flops are outside
+the chains and would otherwise clear the domain. Every other flip-flop is a scan flip-flop. Two
+lockup latches sit where a chain passes between the clocks, at both ends of the one run of
+``clk_reg`` flops. In functional mode ``scan_en`` must be low, and the scan inputs then change
+no register.
+
+The chains are stitched by the layout flow after placement, so the RTL ties ``scan_out`` low
+and only the layout's netlist (``sfs.v``) has them. The flow writes the chain order to
+``scan_chains.txt`` beside the final layout. A scan shift simulation of the netlist shifts
+through every chain.
+
+Hold buffers
+============
+
+About a quarter of the block's placed cells are hold buffers, nearly all BUFx2 and BUFx4 in
+RVT. The record of hold buffers by endpoint class (``runs/hold_buffers.rst``) traces them to
+four causes.
+
+* The kit's memory views ask 50 ps of hold on every input, and sign-off adds 10%. The
+  registers that launch into the memories have a short clock-to-output and little logic after
+  it.
+* The input ports have a minimum delay of 0 ps from the mean clock arrival, so a path from a pin
+  through its port buffer arrives too early for the hold margin. This follows from the port
+  budgets, not from the layout.
+* A scan hop joins one flop's QN to the next flop's SI with no logic between.
+* Most buffers go in at the clock tree stage, on placement estimates of the wires. The routed
+  tree is faster at FF, so many endpoints end well past the margin.
+
+If your paths into the block have a known minimum delay above 0 ps, a rebuild with that
+minimum in the constraints should need fewer buffers at the input port registers. This was
+not run. The record also lists recoveries that were tried through global route and not yet
+taken.
+
+Timing at the top
+=================
+
+The comparison of the Liberty models with the flat block's own timing at a top is recorded
+separately.
+
+Figures of the closing run
+==========================
+
+Every figure below comes from the closing run (``runs/closure.rst``), a clean build of commit
+21bb721 that gave SIGNOFF PASS. The source column names the report of that build that the
+figure was read from. A later release run replaces these tables. Figures marked as estimates
+rest on the typical-only memory views.
+
+.. list-table:: Clock trees, functional mode and scan shift alike
+   :header-rows: 1
+   :widths: 14 8 10 24 14 12 18
+
+   * - Clock
+     - Corner
+     - Sinks
+     - Insertion delay
+     - Mean
+     - Skew
+     - Source
+   * - ``clk_core``
+     - SS
+     - 18,841
+     - 274.5 to 317.9 ps
+     - 294.8 ps
+     - 43.4 ps
+     - finish stage log
+   * - ``clk_core``
+     - FF
+     - 18,841
+     - 184.8 to 222.7 ps
+     - 203.9 ps
+     - 37.9 ps
+     - finish stage log
+   * - ``clk_reg``
+     - SS
+     - 116
+     - 285.4 to 288.9 ps
+     - 288.4 ps
+     - 3.5 ps
+     - finish stage log
+   * - ``clk_reg``
+     - FF
+     - 116
+     - 195.1 to 197.8 ps
+     - 196.9 ps
+     - 2.7 ps
+     - finish stage log
+
+.. list-table:: Other figures
+   :header-rows: 1
+   :widths: 42 38 20
+
+   * - Figure
+     - Value
+     - Source
+   * - ``clk_reg`` mean against the 73 ``clk_core`` registers beside the register file
+     - +0.7 ps at SS (288.4 against 287.7 ps), +2.8 ps at FF (196.9 against 194.1 ps), window
+       10 ps
+     - finish stage log
+   * - ``clk_core`` port registers (1,313), farthest from the mean
+     - -10.0 ps at SS, -13.7 ps at FF, window 20 ps
+     - finish stage log
+   * - ``clk_reg`` port registers (113), farthest from the mean
+     - -0.6 ps at SS, -1.1 ps at FF, window 20 ps
+     - finish stage log
+   * - Port registers from the mean, sign-off
+     - 10.1 ps at SS and 13.7 ps at FF on ``clk_core`` (at most 37.0 ps), 1.1 ps at FF on
+       ``clk_reg`` (at most 74.1 ps)
+     - sign-off report, clocks
+   * - Clock slew, worst pin at TT
+     - 39.0 ps (at most 60 ps)
+     - sign-off report, clocks
+   * - Worst setup slack, SS, functional mode
+     - +36.8 ps, from ``s_coef_tdata[259]`` into its port register
+     - sign-off report, slack
+   * - Worst hold slack, FF, both modes
+     - +10.1 ps, a scan hop in the pixel gearbox
+     - sign-off report, slack
+   * - Static IR drop, VDD
+     - 1.80% (12.6 mV of 0.7 V), estimate
+     - sign-off report, ir
+   * - Static IR drop, VSS
+     - 1.86% (13.0 mV of 0.7 V), estimate
+     - sign-off report, ir
+   * - Power on the workload, TT
+     - 132.8 mW, estimate
+     - sign-off report, power
+   * - Cycles per row, sink at one beat in two cycles
+     - 2,289 (goal at most 2,500)
+     - sign-off report, bench
+   * - Scan chains
+     - 16 chains, 9 of 1,184 and 7 of 1,183 flops (18,937), 2 lockup latches
+     - stitch stage log
+   * - Hold buffers in ``final.v``
+     - 19,302 of 83,850 placed cells (12,768 BUFx2 RVT, 6,531 BUFx4 RVT, 3 BUFx2 LVT)
+     - count of the instances named ``hold`` and a number in ``final.v``
+   * - Cells
+     - 57,405 synthesized, 83,850 placed
+     - sign-off report, figures
