@@ -263,7 +263,7 @@ SIGNOFF ?= signoff
 SIGNOFF_CONFIG := signoff/sfs.toml
 CI_SIGNOFF_CHECKS ?= lock,design,bench,coverage,mutants
 
-.PHONY: bench bench-wrap check-flow check-flow-selftest ci ci-signoff ci-early ci-checks signoff signoff-command own-checks
+.PHONY: release bench bench-wrap check-flow check-flow-selftest ci ci-signoff ci-early ci-checks signoff signoff-command own-checks
 
 # Every bench run in the simulator, outside the sign-off command
 bench:
@@ -308,6 +308,16 @@ ci-early: $(BUILD)/placed.odb
 signoff: gds views
 	$(MAKE) signoff-command
 	$(MAKE) own-checks
+
+# Release: the whole sign-off with the release bars, on a build that starts
+# empty, then the project's own checks on the database it judged and the
+# hand-off views of that same layout
+release:
+	@if [ -e $(BUILD)/synth.v ]; then echo "release: FAIL $(BUILD) is not empty; a release starts from an empty build folder"; exit 1; fi
+	$(MAKE) gds
+	$(MAKE) signoff-command SIGNOFF_ARGS=--release
+	$(MAKE) own-checks
+	$(MAKE) views
 
 # SIGNOFF_ARGS=--record writes the run's figures to runs/signoff.csv
 SIGNOFF_ARGS ?=
