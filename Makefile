@@ -223,6 +223,42 @@ $(BUILD)/views/MANIFEST.txt: $(BUILD)/views/sfs_func.sdc scripts/view_manifest.p
 	python3 scripts/view_manifest.py $(BUILD)/views
 
 # ---------------------------------------------------------------------------
+# Timing at the top through the hand-off models
+# ---------------------------------------------------------------------------
+
+# The top instantiates the block as its abstract and timing model. Each
+# corner is timed in sessions of its own: the flat block, the top, and the
+# top with the plane-write multicycle path.
+TOP_WORK ?= build/top
+TOP_VIEWS ?= $(BUILD)/views
+TOP_TOLERANCE ?= 10
+
+top_session = TOP_SIDE=$(1) TOP_CORNER=$(2) TOP_WORK=$(TOP_WORK) TOP_VIEWS=$(TOP_VIEWS) $(4) \
+	$(call layout_stage,scripts/check_top.tcl) > $(TOP_WORK)/$(3).log 2>&1 || grep -h FAIL $(TOP_WORK)/$(3).log
+
+.PHONY: check-top check-top-selftest
+
+check-top check-top-selftest: TOOL_THREADS = 4
+
+# Boundary slacks of the top against the flat block at SS and FF
+check-top: $(TOP_VIEWS)/MANIFEST.txt
+	@mkdir -p $(TOP_WORK)
+	@for corner in slow fast; do \
+		echo "check-top: timing the flat block and the top at the $$corner corner"; \
+		$(call top_session,flat,$$corner,flat_$$corner,); \
+		$(call top_session,top,$$corner,top_$$corner,); \
+		$(call top_session,top,$$corner,top_exception_$$corner,TOP_PLANE_EXCEPTION=1 TOP_RESULT=$(TOP_WORK)/top_exception_$$corner.txt); \
+	done
+	$(TCLSH) scripts/check_top_compare.tcl -work $(TOP_WORK) -corners "slow fast" -tolerance $(TOP_TOLERANCE) 2>&1 \
+		| tee $(TOP_WORK)/check_top.log
+
+# The comparison must fail a model with a slowed output arc and one without an input check
+check-top-selftest: $(TOP_VIEWS)/MANIFEST.txt
+	@mkdir -p $(TOP_WORK)
+	$(TCLSH) scripts/check_top_selftest.tcl -layout "$(call layout_stage,)" -model $(TOP_VIEWS)/sfs_slow.lib \
+		-cases tests/cases/top_timing -work $(TOP_WORK)/selftest
+
+# ---------------------------------------------------------------------------
 # Lane slice results
 # ---------------------------------------------------------------------------
 
@@ -326,5 +362,5 @@ signoff-command:
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j 4 $(SIGNOFF_ARGS)
 
 own-checks:
-	$(MAKE) -k bench-wrap check-flow check-floorplan scan-sim four-state check-slvt equiv check-slices \
+	$(MAKE) -k bench-wrap check-flow check-floorplan scan-sim four-state check-slvt equiv check-top check-top-selftest check-slices \
 		SLICES_DATABASE=build/signoff/sfs/layout/final.def SLICES_PARASITICS=build/signoff/sfs/parasitics/SS.spef

@@ -445,8 +445,23 @@ taken.
 Timing at the top
 =================
 
-The comparison of the Liberty models with the flat block's own timing at a top is recorded
-separately.
+The timing models ``sfs_slow.lib`` and ``sfs_fast.lib`` hold the block's boundary arcs at nominal
+delay, with the block's clock insertion inside them. Propagate your clocks to the block's pins,
+derate the models' cell delays by 5% each way as you derate your own cells, and clock the block's
+neighbours at its mean insertion, from which the port budgets count: 294.8 ps (``clk_core``) and
+288.4 ps (``clk_reg``) at SS, and 203.9 ps and 196.9 ps at FF, as measured by the check-top run.
+Even so, every check into the block reads up to 28 ps more setup or hold slack at SS, and 22 ps at
+FF, than the block's own timing, because a check value in a model cannot be derated. The late
+plane-write arcs hold the core reset release, which the block times over two cycles from
+``u_core_reset.release_stage[1]`` to ``m_pln_*``, so the models show about -470 ps at SS there. A
+two-cycle path to ``m_pln_*`` at the top reads 186 ps optimistic. Time the paths into the block
+and the plane writes with the netlist and parasitic views, and give the exception there from that
+register, because the plane-write gates cannot change until two edges after the release.
+
+``make check-top`` times a small top around the block from its abstract and models, at SS and
+FF, against the flat block's own timing, and fails where a port's worst slack differs by more
+than 10 ps. It fails on the present models, as the timing record of the models at a top gives
+in full, and the miss stands in ``signoff/pending`` until the models are mended.
 
 Figures of the closing run
 ==========================

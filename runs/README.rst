@@ -224,3 +224,12 @@ the beat that a mid-row frame start splits, for the failing test of ``bench_fram
      - 0
      - 46,718
      - 21bb721
+   * - Timing models at a top, 22 of 32 port groups over 10 ps (``top_timing.rst``)
+     - hand-off views
+     - --
+     - --
+     - --
+     - --
+     - --
+     - --
+     - e964bba
