@@ -187,6 +187,30 @@ skew that routing takes away. Repairing hold there only down to the ends that
 miss by more than a routed tree can recover, and leaving the rest to global
 route and the ECO, is the way to it, but it was not run.
 
+Delay cells in a full run
+-------------------------
+
+The delay cells were then let into every hold repair of a full run to the final layout, in a
+copy of the flow of commit 10d9810 with the hold repair of the clock tree, global route and ECO
+stages allowed HB1xp67 to HB4xp67 in RVT. It is compared with the clean build of the same
+commit without them.
+
+=========================================== ============ ============
+Final layout                                Without      With delay cells
+=========================================== ============ ============
+Cells                                       84,157       82,248
+Setup WNS, SS (ps)                          43.8         40.7
+Hold WNS, FF (ps)                           10.3         11.4
+clk_core skew, SS (ps)                      44.4         52.1
+Lane slack spread (ps)                      14.3         29.6
+=========================================== ============ ============
+
+It saved 1,909 cells, 2.3% of the placed cells, and lost setup, clock skew and most of all the
+lanes' agreement: the ECO's levelling could not bring the lanes within its window (28.1 ps
+before it and 29.6 ps after), over the limit of 20 ps. The change was not taken, and no hold
+buffer was recovered; the recoveries above stay open until the lanes' agreement no longer rests
+on the ECO.
+
 Not checked
 -----------
 
