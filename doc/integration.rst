@@ -72,6 +72,37 @@ also load the clock trees with their typical capacitance. Every port of the bloc
 comes from a register, never a memory, so the port arcs of the Liberty models do not pass
 through a memory view.
 
+The LEF abstract
+----------------
+
+The abstract is as large as the die, 384.48 x 194.40 um, with its origin at the die's southwest
+corner. Its 1,451 signal pins lie on the edges that the specification gives, on M4 to M6. The
+two clock pins and the two reset pins sit on M5 at the west end of the south edge, so that the
+clocks enter at the southwest corner. The supply pins ``VDD`` and ``VSS`` are on M9. The
+obstructions cover M1 to M9: signals use M1 to M7, and the block's own grid takes M8 and M9
+around its supply pins, so route nothing of the top over the block on those layers either.
+The figures below were read from ``sfs.lef`` of the closing run's views.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 20 50
+
+   * - Pins
+     - Edge
+     - Layers and places
+   * - ``s_pix_*`` and ``s_coef_*``, 1,032
+     - west
+     - M4 and M6, pixels in the south half and coefficients in the north half
+   * - ``m_pln_*``, 276
+     - east
+     - M4 and M6
+   * - ``s_axil_*``, 106, and ``scan_*``, 33
+     - south
+     - M5, AXI4-Lite in the west half and scan in the east half
+   * - ``clk_core``, ``clk_reg``, ``rst_core_n``, ``rst_reg_n``
+     - south
+     - M5, at x = 9.792, 11.520, 11.424 and 11.328 um
+
 Lane slice floorplan
 --------------------
 
