@@ -482,12 +482,12 @@ derate the models' cell delays by 5% each way as you derate your own cells, and 
 neighbours at its mean insertion, from which the port budgets count: 294.8 ps (``clk_core``) and
 288.4 ps (``clk_reg``) at SS, and 203.9 ps and 196.9 ps at FF, as measured by the check-top run.
 Even so, every check into the block reads up to 28 ps more setup or hold slack at SS, and 22 ps at
-FF, than the block's own timing, because a check value in a model cannot be derated. The late
-plane-write arcs hold the core reset release, which the block times over two cycles from
-``u_core_reset.release_stage[1]`` to ``m_pln_*``, so the models show about -470 ps at SS there. A
-two-cycle path to ``m_pln_*`` at the top reads 186 ps optimistic. Time the paths into the block
-and the plane writes with the netlist and parasitic views, and give the exception there from that
-register, because the plane-write gates cannot change until two edges after the release.
+FF, than the block's own timing, because a check value in a model cannot be derated, and the
+register outputs up to 17 ps less, for the clock pessimism credit that a neighbour's clock
+cannot take. The models leave out the core reset's release into the plane-write gates, which
+the block times over two cycles from ``u_core_reset.release_stage[1]`` and signs off itself, so
+you need no exception for it at the top. Until the models carry the derate, time the paths into
+the block with the netlist and parasitic views.
 
 ``make check-top`` times a small top around the block from its abstract and models, at SS and
 FF, against the flat block's own timing, and fails where a port's worst slack differs by more

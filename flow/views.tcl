@@ -47,6 +47,29 @@ if {$view eq "constraints"} {
   read_sdc constraints/sfs_func.sdc
   read_spef $build_dir/final.spef
   set_propagated_clock [all_clocks]
+
+  # Leave the reset release out of the plane-write arcs
+  # The block times the core reset's release into the plane-write gates over
+  # two cycles, and a model cannot hold that exception, so the arc from the
+  # release into each gate is disabled here. The block's own sign-off times it.
+  set release_register [get_cells {u_core_reset.release_stage[1]*}]
+  set disabled 0
+  foreach port [get_ports {m_pln_tdata[*] m_pln_tvalid m_pln_tlast m_pln_row[*] m_pln_plane[*]}] {
+    set gate [get_cells -of_objects [get_pins -of_objects [get_nets -of_objects $port] -filter "direction == output"]]
+    set inputs [get_pins -of_objects $gate -filter "direction == input"]
+    while {[llength $inputs] == 1} {
+      set gate [get_cells -of_objects [get_pins -of_objects [get_nets -of_objects $inputs] -filter "direction == output"]]
+      set inputs [get_pins -of_objects $gate -filter "direction == input"]
+    }
+    foreach gate_pin $inputs {
+      set starts [lmap cell [get_fanin -to $gate_pin -startpoints_only -only_cells] { get_full_name $cell }]
+      if {[get_full_name $release_register] in $starts} {
+        set_disable_timing -from [get_property $gate_pin lib_pin_name] -to Y $gate
+        incr disabled
+      }
+    }
+  }
+  puts "views: $disabled reset release arcs into the plane-write gates left out of the model"
   write_timing_model -library_name sfs_$view $view_dir/sfs_$view.lib
   puts "views: wrote $view_dir/sfs_$view.lib"
 }

@@ -142,6 +142,32 @@ release register as ``u_sfs/u_core_reset.release_stage[1]``. The
 functional constraints also set a false path to ``scan_out``, which the models
 leave out as well. The top leaves ``scan_out`` unconstrained in functional mode.
 
+Reset release arcs left out
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The view sessions now disable, before the models are written, the arc from
+each plane-write gate's input that the release register reaches to its output
+(275 arcs, ``flow/views.tcl``). The block's own sign-off times those paths over
+two cycles, so the models keep only the one-cycle data paths of the plane
+writes. With the views rewritten so, ``make check-top`` gave at the plane
+outputs:
+
+============ ====== ============ =========== ====================== =======
+Corner       Check  Flat worst   Top worst   Widest port difference Verdict
+============ ====== ============ =========== ====================== =======
+SS           setup  84.3 ps      92.2 ps     +15.5 ps               FAIL
+SS           hold   69.2 ps      75.7 ps     +11.1 ps               FAIL
+FF           setup  211.8 ps     209.7 ps    +5.2 ps                pass
+FF           hold   37.1 ps      34.1 ps     -3.3 ps                pass
+============ ====== ============ =========== ====================== =======
+
+The plane writes now differ only as the other groups do, by the missing
+derate, and no top-level exception is needed for them. The check still fails
+22 of 32 port groups, all by the missing derate (up to 27.5 ps optimistic) or
+the clock pessimism credit (up to 16.8 ps pessimistic). The table above the
+section and the sections before it were read on the models written before this
+change.
+
 The models written with a driving cell on every input and those written with
 ideal inputs are identical in every arc. At the top the inputs are driven by
 BUFx2 as in the block's constraints. Against ideal inputs, the driver moves the
