@@ -210,7 +210,7 @@ $(BUILD)/final.gds: $(BUILD)/final.odb flow/gds.py flow/settings.tcl
 # constraints of both modes, GDS, slice floorplan, and their manifest
 views: $(BUILD)/views/MANIFEST.txt
 
-$(BUILD)/views/sfs_slow.lib: $(BUILD)/final.gds flow/views.tcl $(CONSTRAINTS)
+$(BUILD)/views/sfs_slow.lib: $(BUILD)/final.gds flow/views.tcl flow/derate_views.py $(CONSTRAINTS)
 	VIEW_CORNER=slow $(call layout_stage,flow/views.tcl) 2>&1 | tee $(BUILD)/views_slow.log | $(PROGRESS)
 
 $(BUILD)/views/sfs_fast.lib: $(BUILD)/views/sfs_slow.lib
@@ -299,7 +299,7 @@ SIGNOFF ?= signoff
 SIGNOFF_CONFIG := signoff/sfs.toml
 CI_SIGNOFF_CHECKS ?= lock,design,bench,coverage,mutants
 
-.PHONY: release bench bench-wrap check-flow check-flow-selftest ci ci-signoff ci-early ci-checks signoff signoff-command own-checks
+.PHONY: release bench bench-wrap check-flow check-flow-selftest derate-views-selftest ci ci-signoff ci-early ci-checks signoff signoff-command own-checks
 
 # Every bench run in the simulator, outside the sign-off command
 bench:
@@ -327,6 +327,18 @@ check-flow-selftest:
 		fi; grep FAIL build/check_flow_case.log | sed 's/^/  /'; \
 	done; echo "check-flow-selftest: every damaged report failed"
 
+# The derated copies must refuse derates that they cannot carry
+derate-views-selftest:
+	@mkdir -p build
+	@for case in tests/cases/derate_views/*.sdc; do \
+		echo "derate-views-selftest: $$case"; \
+		if python3 flow/derate_views.py --sdc $$case --out build/derate_views_case --spef /dev/null \
+			flow/derate_views.py > build/derate_views_case.log 2>&1; then \
+			echo "derate-views-selftest: FAIL the derated copies accepted $$case"; exit 1; \
+		fi; grep FAIL build/derate_views_case.log | sed 's/^/  /'; \
+		grep -q "derate_views: FAIL" build/derate_views_case.log || { echo "derate-views-selftest: FAIL no FAIL line for $$case"; exit 1; }; \
+	done; echo "derate-views-selftest: every refused derate failed"
+
 # Function, the flow to GDS with its own checks, and the early sign-off
 ci: ci-signoff gds ci-checks ci-early
 
@@ -335,7 +347,8 @@ ci-signoff:
 
 ci-checks: gds
 	$(MAKE) bench-wrap check-flow check-flow-selftest check-floorplan check-floorplan-selftest \
-		scan-sim scan-sim-selftest check-slvt check-slvt-selftest check-slices equiv
+		scan-sim scan-sim-selftest check-slvt check-slvt-selftest check-slices equiv \
+		derate-views-selftest views check-top
 
 ci-early: $(BUILD)/placed.odb
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) --early $(BUILD)/placed.def -j 8
@@ -351,7 +364,7 @@ signoff: gds views
 release:
 	@if [ -e $(BUILD)/synth.v ]; then echo "release: FAIL $(BUILD) is not empty; a release starts from an empty build folder"; exit 1; fi
 	$(MAKE) gds
-	$(MAKE) signoff-command SIGNOFF_ARGS=--release
+	$(MAKE) signoff-command SIGNOFF_ARGS="--release --record"
 	$(MAKE) own-checks
 	$(MAKE) views
 

@@ -16,16 +16,52 @@ file mkdir $view_dir
 
 # Read the final layout at one corner
 if {$view eq "fast"} {
-  set libraries [fast_libraries $vt_layout]
+  set libraries [concat [fast_libraries $vt_layout] $macro_libraries]
 } else {
-  set libraries [slow_libraries $vt_layout]
+  set libraries [concat [slow_libraries $vt_layout] $macro_libraries]
 }
-foreach file [concat $libraries $macro_libraries] {
-  read_liberty $file
+
+# Carry the block's derates into the model's inputs
+# The model writer sets the session's derates aside and writes nominal delays,
+# and a setup or hold value in a model folds a data path and a clock path into
+# one number, which a derate at the top cannot split again. The late copies of
+# the libraries and parasitics hold the constraints' late factors and serve
+# maximum timing, the early copies the early factors and minimum timing, so
+# the model holds the block's derated delays.
+if {$view ne "constraints"} {
+  set derated_dir $build_dir/views_derated/$view
+  file delete -force $derated_dir
+  if {[catch {exec python3 flow/derate_views.py --sdc constraints/sfs_clocks.sdc --out $derated_dir \
+        --spef $build_dir/final.spef {*}$libraries >@ stdout 2>@ stderr} message]} {
+    error "views: the derated libraries and parasitics were not written: $message"
+  }
+  foreach file $libraries {
+    set name [file tail [regsub {\.gz$} $file ""]]
+    read_liberty -max $derated_dir/late/$name
+  }
+  foreach file $libraries {
+    set name [file tail [regsub {\.gz$} $file ""]]
+    read_liberty -min $derated_dir/early/$name
+  }
+} else {
+  foreach file $libraries {
+    read_liberty $file
+  }
 }
 read_db $build_dir/final.odb
 set ::clock_tree_built 1
 source $::platform_dir/setRC.tcl
+
+# Read the parasitics ahead of the constraints
+# The constraints pick each clock's reference register from the arrivals at
+# the time they are read, so the parasitics must be in by then, as they are in
+# sign-off, or the written constraints name another register than sign-off's.
+if {$view eq "constraints"} {
+  read_spef $build_dir/final.spef
+} else {
+  read_spef -max $derated_dir/late.spef
+  read_spef -min $derated_dir/early.spef
+}
 
 # Write the constraints of both modes, or the timing model and the rest
 # The inputs are ideal for the timing model, because the model would count a
@@ -45,7 +81,7 @@ if {$view eq "constraints"} {
 } else {
   set ::views_ideal_inputs 1
   read_sdc constraints/sfs_func.sdc
-  read_spef $build_dir/final.spef
+  unset_timing_derate
   set_propagated_clock [all_clocks]
 
   # Leave the reset release out of the plane-write arcs
