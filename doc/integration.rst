@@ -38,10 +38,10 @@ before you use them.
        stitched and the hold buffers in. Fillers and taps are left out.
      - none
    * - ``sfs_slow.lib``
-     - Timing model of the block.
+     - Timing model of the block, with the block's derates inside (`Timing at the top`_).
      - SS, 0.63 V, 100 C, functional mode
    * - ``sfs_fast.lib``
-     - Timing model of the block.
+     - Timing model of the block, with the block's derates inside (`Timing at the top`_).
      - FF, 0.77 V, 0 C, functional mode
    * - ``sfs.spef``
      - Parasitics of the final layout. One set of RC rules serves both corners.
@@ -271,6 +271,14 @@ register that is clocked at the mean arrival of its clock, and the written ``sfs
 names that register as the reference pin of each delay. For your paths this means that the
 clock at the block's registers is the pin arrival plus the block's mean insertion delay.
 
+The constraints choose that register when they are read, from the clock arrivals at that
+moment, so the view session reads the final parasitics first. ``sfs_func.sdc`` names the
+register chosen at SS (``u_backend.g_plane[4].read_register[170]`` for ``clk_core`` and
+``u_regs.rdata_q[15]`` for ``clk_reg``). Sign-off, on its own extraction and one corner at a
+time, chose ``u_frontend.u_coef_fifo.port_data[64]`` and ``u_regs.rdata_q[12]`` at SS, whose
+mean arrivals lie 0.02 ps and 0.26 ps from those of the written registers on the final
+parasitics, and others again at FF; the written file keeps the SS choice for both corners.
+
 .. list-table::
    :header-rows: 1
    :widths: 38 10 14 19 19
@@ -476,23 +484,37 @@ taken.
 Timing at the top
 =================
 
-The timing models ``sfs_slow.lib`` and ``sfs_fast.lib`` hold the block's boundary arcs at nominal
-delay, with the block's clock insertion inside them. Propagate your clocks to the block's pins,
-derate the models' cell delays by 5% each way as you derate your own cells, and clock the block's
-neighbours at its mean insertion, from which the port budgets count: 294.8 ps (``clk_core``) and
-288.4 ps (``clk_reg``) at SS, and 203.9 ps and 196.9 ps at FF, as measured by the check-top run.
-Even so, every check into the block reads up to 28 ps more setup or hold slack at SS, and 22 ps at
-FF, than the block's own timing, because a check value in a model cannot be derated, and the
-register outputs up to 17 ps less, for the clock pessimism credit that a neighbour's clock
-cannot take. The models leave out the core reset's release into the plane-write gates, which
-the block times over two cycles from ``u_core_reset.release_stage[1]`` and signs off itself, so
-you need no exception for it at the top. Until the models carry the derate, time the paths into
-the block with the netlist and parasitic views.
+The timing models ``sfs_slow.lib`` and ``sfs_fast.lib`` hold the block's boundary arcs with
+the block's own on-chip variation inside them: cell delays 5% each way, the memories 10% with
+their setup checks 10% longer, and wire delays 5% each way, as the block's constraints derate
+them. The model writer leaves a session's derates out, so the view sessions read late and
+early copies of the corner's libraries and parasitics, scaled by those factors
+(``flow/derate_views.py``), for maximum and minimum timing. At your top:
+
+* Propagate your clocks to the block's pins, and do not derate the models again: set
+  ``set_timing_derate -early 1.0 -cell_delay`` and ``set_timing_derate -late 1.0 -cell_delay``
+  on the model's library cell ``sfs`` after your design-wide derates, as
+  ``scripts/top/sfs_top.sdc`` does.
+* Clock the block's neighbours as the block's budgets count: from the clock arrival at the
+  register nearest the mean (`Port timing`_), whose early and late arrivals are given in
+  `Figures of the closing run`_. They spread wider than the 5% derate alone, because the
+  slews of the early and late clock paths differ as well.
+* Every boundary path then reads the flat block's slack without its clock reconvergence
+  credit. The block's own timing takes credit for the tree that its reference register shares
+  with the register at the other end of a path, which no neighbour shares: up to 31.3 ps on the
+  outputs at SS, none on the inputs. The least slack at the top is 35.5 ps of setup (coefficient
+  inputs, SS) and 13.9 ps of hold (register inputs, FF).
+* The models leave out the core reset's release into the plane-write gates, which the block
+  times over two cycles from ``u_core_reset.release_stage[1]`` and signs off itself, so you need
+  no exception for it. The functional constraints' false path to ``scan_out`` is left out as
+  well: leave ``scan_out`` unconstrained in functional mode.
 
 ``make check-top`` times a small top around the block from its abstract and models, at SS and
-FF, against the flat block's own timing, and fails where a port's worst slack differs by more
-than 10 ps. It fails on the present models, as the timing record of the models at a top gives
-in full, and the miss stands in ``signoff/pending`` until the models are mended.
+FF, against the flat block timed without the credit, and fails where any port differs by more
+than 10 ps. On the closing run's layout it passed: every group's worst port within 1.7 ps, and
+9.8 ps at the widest single port (``m_pln_tdata[107]``, setup at SS); the timing record of the
+models at a top (``runs/top_timing.rst``) gives the tables. Its self-test sees it fail on four
+damaged models.
 
 Figures of the closing run
 ==========================

@@ -233,3 +233,13 @@ the beat that a mid-row frame start splits, for the failing test of ``bench_fram
      - --
      - --
      - e964bba
+   * - Timing models with the block's derates at a top, 32 of 32 port groups within 10 ps
+       (``top_timing.rst``)
+     - hand-off views
+     - --
+     - --
+     - --
+     - --
+     - --
+     - --
+     - 46729dd

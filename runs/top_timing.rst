@@ -8,37 +8,95 @@ of the specification around it. ``make check-top`` times this top at SS with
 ``sfs_slow.lib`` and at FF with ``sfs_fast.lib``. It also times the flat block
 (the final layout with its own extraction, the functional constraints and
 propagated clocks) at the same corners, and compares the slack of every boundary
-port, setup and hold. The check ran on the hand-off views of the closing run
-(commit 84ccd4a), once on the views written with the input driving cell and
-once on those written without it. Both runs gave the figures below to 0.1 ps.
+port, setup and hold.
 
-Clocks and tolerance
---------------------
+Final check
+-----------
 
-The block's port constraints count each budget from the clock arrival at the
-register nearest the clock's mean. The top therefore clocks the block's
-neighbours with virtual clocks whose source latency is the block's mean arrival
-at its registers, measured on the flat block at the same corner, while the
-top's own clocks are propagated from the block's pins. With an ideal clock the
-timer takes the model's clock tree path back out of the arcs, so the clocks must
-be propagated.
+The final check ran on the closing run's layout (the build of commit 21bb721),
+with the views written by ``flow/views.tcl`` of commit 46729dd and the check
+scripts of the commit that adds this section. It passes: every one of the 32
+port groups at both corners lies within 1.7 ps of the flat block at its worst
+port, and the widest difference at any one port is 9.8 ps.
 
-======== ============== ==============
-Clock    Mean at SS     Mean at FF
-======== ============== ==============
-clk_core 294.8 ps       203.9 ps
-clk_reg  288.4 ps       196.9 ps
-======== ============== ==============
+Three things changed from the first check, below:
 
-In the flat block the reference register's arrival is derated and gets credit
-for clock reconvergence pessimism. On the plane-write paths that were read at
-SS, it lands up to 5 ps before the mean for setup and 7 ps after it for hold.
-The stream ready outputs, whose paths differ from the flat ones in little else,
-agree within 4 ps at both corners. The tolerance is 10 ps on each port, in
-either direction.
+1. The models hold the block's derates. The model writer sets the session's
+   derates aside, so ``flow/derate_views.py`` writes late copies of the
+   corner's libraries and parasitics scaled by the constraints' late factors
+   (cells 1.05, memories 1.10 with their setup checks, wire resistance 1.05)
+   and early copies scaled by the early factors (0.95, 0.90, 0.95), and the
+   view session reads them for maximum and minimum timing. The top then
+   derates its own cells but not the model.
+2. The neighbours are clocked as the block's reference register is. The
+   block's constraints take every port delay from the clock arrival at the
+   register nearest the mean, early or late as the check needs, and that
+   register's early and late arrivals spread wider than the 5% derates alone
+   (272.5 to 317.1 ps on ``clk_core`` at SS around a mean of 294.8 ps), since
+   the slews of the early and late paths differ as well. The top's neighbours
+   now take those two arrivals as early and late source latency, in place of
+   the mean. The flat session also reads the parasitics before the
+   constraints, as sign-off does, since the constraints choose the reference
+   register from the arrivals when they are read.
+3. The flat block is compared without its clock reconvergence credit. The
+   flat block takes credit for the part of the tree that the reference
+   register shares with the register at the other end of the path. A
+   neighbour at the top shares no part of the block's tree, so no model can
+   give that credit. The check holds the top to the flat block timed without
+   it, and shows the credit beside it.
 
-Results
--------
+======================= ====== ====== ====== ====== ====== ======
+Group and check          Block  Credit Flat   Top    Top-   Widest
+                         SS     SS     SS     SS     flat   port
+======================= ====== ====== ====== ====== ====== ======
+pixel_inputs setup       84.1   0.0    84.1   83.9   -0.2   -6.1
+pixel_inputs hold        58.3   0.0    58.3   59.6   +1.3   +5.9
+pixel_ready setup        101.8  15.8   86.1   84.8   -1.3   -1.3
+pixel_ready hold         190.6  15.8   174.9  174.1  -0.7   -0.7
+coefficient_inputs setup 37.0   0.0    37.0   35.5   -1.5   -1.5
+coefficient_inputs hold  55.4   0.0    55.4   55.1   -0.3   -0.8
+coefficient_ready setup  95.4   15.8   79.7   79.6   -0.1   -0.1
+coefficient_ready hold   102.3  15.8   86.5   86.2   -0.3   -0.3
+plane_outputs setup      92.5   25.4   67.1   69.2   +2.0   +9.8
+plane_outputs hold       79.0   25.4   53.6   53.1   -0.4   +4.3
+plane_ready setup        59.7   0.0    59.7   59.0   -0.7   -0.7
+plane_ready hold         92.4   0.0    92.4   92.2   -0.1   -0.1
+register_inputs setup    118.2  0.0    118.2  117.2  -1.0   -8.4
+register_inputs hold     55.5   0.0    55.5   55.1   -0.4   -0.5
+register_outputs setup   349.5  31.3   318.1  316.4  -1.7   -1.7
+register_outputs hold    118.0  31.3   86.7   86.1   -0.6   -0.7
+======================= ====== ====== ====== ====== ====== ======
+
+Slack in ps, worst over the group's ports. Block is the flat block's own
+slack, Credit the clock reconvergence credit in it, Flat the block without the
+credit, which the top is held to within 10 ps at every port. At FF every group
+lies within 1.0 ps of the flat block at its worst port, and the widest port
+difference is 7.0 ps (``pixel_inputs`` setup). The credit at FF is up to
+22.8 ps (``register_outputs`` hold).
+
+The timer gives the paths into the block no credit (0.0 ps in every input
+group), so for them the block's own figure and the top's agree. The outputs
+take 15.8 to 31.3 ps at SS.
+
+What the integrator reads from this: at the top, every boundary path of the
+block has its flat slack less that credit, which is up to 31.3 ps less than
+the block's own sign-off gives at the outputs at SS. The least at the top is
+35.5 ps of setup (``coefficient_inputs``) at SS and 13.9 ps of hold
+(``register_inputs``) at FF.
+
+The widest single-port differences (9.8 ps at ``m_pln_tdata[107]`` setup,
+-8.4 ps at one register input at SS) are within the tolerance but close to it.
+Their cause was not traced.
+
+First check: models at nominal delay
+------------------------------------
+
+The sections below record the first check, on the models written before the
+derated copies, with the neighbours clocked at the mean arrival and the flat
+block compared with its credit. It failed 22 of the 32 port groups.
+
+Results at nominal delay
+~~~~~~~~~~~~~~~~~~~~~~~~
 
 Slack is the worst over the group's ports, in ps. Every port that the flat block
 times is also timed at the top, so no arc is missing.
@@ -70,7 +128,7 @@ timing. The check fails 22 of the 32 rows. The stream ready outputs and the
 plane-write hold pass at both corners.
 
 Causes
-------
+~~~~~~
 
 The models hold nominal delays. ``write_timing_model`` does not apply the
 session's 5% derate, so every arc reads 5% short of the flat figure. On the
@@ -106,7 +164,7 @@ shares no path with the block, so the top cannot take that credit. The error is
 on the safe side, but it is over the tolerance.
 
 Plane-write exception
----------------------
+~~~~~~~~~~~~~~~~~~~~~
 
 The block's constraints give the paths from ``u_core_reset.release_stage[1]``
 to the ``m_pln_*`` outputs two cycles. The model's clock-to-output arcs are
@@ -143,7 +201,7 @@ functional constraints also set a false path to ``scan_out``, which the models
 leave out as well. The top leaves ``scan_out`` unconstrained in functional mode.
 
 Reset release arcs left out
-~~~~~~~~~~~~~~~~~~~~~~~~~~~
+^^^^^^^^^^^^^^^^^^^^^^^^^^^
 
 The view sessions now disable, before the models are written, the arc from
 each plane-write gate's input that the release register reaches to its output
@@ -176,18 +234,22 @@ worst slack of the input groups at SS by 2 to 11 ps, in either direction.
 Self-test
 ---------
 
-``make check-top-selftest`` writes three damaged copies of ``sfs_slow.lib`` from
+``make check-top-selftest`` writes four damaged copies of ``sfs_slow.lib`` from
 the cases in ``tests/cases/top_timing`` and requires a FAIL line of its own for
-each, one that the undamaged model does not give:
+each, one that the undamaged model does not give. On the derated models of
+the final check:
 
 .. code-block:: text
 
+   check_top: FAIL slow register_inputs setup: s_axil_wdata[3] reads 267.0 ps at the top against 251.2 ps flat, the widest port difference (+15.8)
    check_top: FAIL slow plane_ready setup: the model has no setup arc at m_pln_tready, which the flat block times
-   check_top: FAIL slow pixel_ready setup: s_pix_tready reads -188.7 ps at the top against 107.7 ps flat, the widest port difference (-296.4)
-   check_top: FAIL slow plane_outputs hold: m_pln_tdata[100] reads 302.0 ps at the top against 157.2 ps flat, the widest port difference (+144.9)
+   check_top: FAIL slow pixel_ready setup: s_pix_tready reads -211.9 ps at the top against 86.1 ps flat, the widest port difference (-298.0)
+   check_top: FAIL slow plane_outputs hold: m_pln_tdata[100] reads 208.0 ps at the top against 141.5 ps flat, the widest port difference (+66.5)
 
-The last case slows one early arc that is not the worst of its group, so only
-the comparison by port finds it.
+The case ``slow_early_arc`` slows one early arc that is not the worst of its
+group, so only the comparison by port finds it. The case ``optimistic_check``
+makes one setup check 10% smaller, as a check value without the block's
+derates would read.
 
 Not checked
 -----------
@@ -200,6 +262,13 @@ latency comes from the flat run, so the check needs the final layout and cannot
 judge a model on its own. Each port is compared by its worst slack only, so an
 arc error under 10 ps, or one on a path that is not the port's worst, passes.
 Rise and fall are not compared apart. Timing of the top with the netlist and
-parasitic views, which the exception above needs, was not run. The flat figures
-without derate and the models written with exceptions came from separate runs
-outside ``make check-top``.
+parasitic views, in which the plane-write exception could be timed at the top,
+was not run. The flat figures without derate and the models written with
+exceptions came from separate runs outside ``make check-top``.
+
+The derated copies carry the wire derate as a change of resistance. That moves
+each wire's delay by the factor, as the timer's derate does, but also the slews
+at the wire's loads, which the timer's derate leaves alone; the effect was not
+measured apart from the whole comparison. The flat block is compared without
+its clock reconvergence credit, so the credit itself (up to 31.3 ps at SS) is
+the block's own figure and is not judged at the top.

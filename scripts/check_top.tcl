@@ -84,9 +84,14 @@ if {$side eq "flat"} {
   }
   read_db $database
   set ::clock_tree_built 1
-  read_sdc constraints/sfs_func.sdc
   source $::platform_dir/setRC.tcl
+
+  # Read the parasitics ahead of the constraints
+  # The constraints pick each clock's reference register from the arrivals at
+  # the time they are read, so the parasitics must be in by then, as they are
+  # in sign-off.
   read_spef $parasitics
+  read_sdc constraints/sfs_func.sdc
   set_propagated_clock [all_clocks]
   puts "check_top: read $database and $parasitics at the $corner corner"
 } else {
@@ -118,20 +123,20 @@ if {$side eq "flat"} {
   close $channel
   foreach line $flat_lines {
     if {[lindex $line 0] eq "insertion"} {
-      set insertion([lindex $line 1]) [lindex $line 2]
+      set insertion([lindex $line 1]) [lrange $line 3 4]
     }
   }
   foreach clock {clk_core clk_reg} {
-    if {![info exists insertion($clock)]} {
-      stop "$flat_file gives no mean arrival of $clock"
+    if {![info exists insertion($clock)] || [llength $insertion($clock)] != 2} {
+      stop "$flat_file gives no early and late arrival of the reference register of $clock"
     }
   }
-  set core_insertion $insertion(clk_core)
-  set register_insertion $insertion(clk_reg)
+  lassign $insertion(clk_core) core_early core_late
+  lassign $insertion(clk_reg) register_early register_late
   set plane_exception [setting TOP_PLANE_EXCEPTION 0]
   read_sdc scripts/top/sfs_top.sdc
-  puts [format "check_top: neighbours clocked %.1f ps (clk_core) and %.1f ps (clk_reg) after the top's clock edge" \
-    $core_insertion $register_insertion]
+  puts [format "check_top: neighbours clocked %.1f to %.1f ps (clk_core) and %.1f to %.1f ps (clk_reg) after the top's clock edge" \
+    $core_early $core_late $register_early $register_late]
 }
 if {abs([sta::time_ui_sta 1.0] - 1e-12) > 1e-18} {
   stop "the timer's time unit is not 1 ps"
@@ -142,12 +147,28 @@ if {abs([sta::time_ui_sta 1.0] - 1e-12) > 1e-18} {
 # reports as a failed run.
 set channel [open $result_file.partial w]
 
-# Record the mean clock arrival of the block
+# Record the mean clock arrival of the block and its reference register
+# The port constraints take each delay from the clock arrival at the register
+# nearest the mean, early or late as the check needs. Its early and late
+# arrivals spread wider than the derates alone, because the slews of the early
+# and late paths differ too, so the top clocks the neighbours at these two.
 if {$side eq "flat"} {
   foreach clock {clk_core clk_reg} {
     set mean [mean_clock_arrival $clock]
-    puts $channel "insertion $clock [format %.2f $mean]"
-    puts [format "check_top: mean arrival of %s at the block's registers %.1f ps" $clock $mean]
+    set words [at_mean_arrival $clock]
+    set at [lsearch -exact $words -reference_pin]
+    if {$at < 0} {
+      stop "the constraints find no reference register of $clock"
+    }
+    set reference [lindex $words [expr {$at + 1}]]
+    with_output_to_variable text [list report_arrival -digits 6 $reference]
+    if {![regexp "\\($clock \\^\\) r (\\S+):(\\S+)" $text -> early late]
+        || ![string is double -strict $early] || ![string is double -strict $late]} {
+      stop "no rising early and late arrival of $clock at [get_full_name $reference]: $text"
+    }
+    puts $channel [list insertion $clock [format %.2f $mean] [format %.2f $early] [format %.2f $late] [get_full_name $reference]]
+    puts [format "check_top: %s mean arrival at the block's registers %.1f ps, reference register %s early %.1f ps, late %.1f ps" \
+      $clock $mean [get_full_name $reference] $early $late]
   }
 }
 
@@ -199,6 +220,21 @@ proc measure_all {label} {
 
 measure_all $side
 
+# Time the flat block without clock reconvergence credit
+# The block's budgets count from a reference register inside the block, and
+# its own timing takes credit for the clock path that the reference register
+# shares with the register at the other end. A neighbour at the top shares no
+# part of the block's tree, so the top cannot take that credit, however right
+# the model. The model is therefore compared with the flat block timed without
+# the credit, and the credit is shown beside it.
+if {$side eq "flat"} {
+  sta::set_crpr_enabled 0
+  if {[sta::crpr_enabled]} {
+    stop "clock reconvergence credit could not be turned off"
+  }
+  measure_all flat_no_credit
+}
+
 # Show the worst plane-write paths
 report_checks -path_delay max -to [get_ports {m_pln_*}] -format full_clock_expanded -digits 1
 report_checks -path_delay min -to [get_ports {m_pln_*}] -format full_clock_expanded -digits 1
@@ -206,7 +242,7 @@ report_checks -path_delay min -to [get_ports {m_pln_*}] -format full_clock_expan
 # Time the flat block without the plane-write exception
 # The model has no pin for the reset release register, so the flat block is
 # also timed with its multicycle path reset to one cycle, which is what the
-# model's plane-write arcs can represent.
+# model's plane-write arcs can represent, still without the credit.
 if {$side eq "flat"} {
   set release_clock_pin [get_pins {u_core_reset.release_stage[1]*/CLK}]
   if {[llength $release_clock_pin] != 1} {
@@ -215,6 +251,7 @@ if {$side eq "flat"} {
   set plane_outputs [get_ports {m_pln_tdata[*] m_pln_tvalid m_pln_tlast m_pln_row[*] m_pln_plane[*]}]
   unset_path_exceptions -from $release_clock_pin -to $plane_outputs
   measure_all flat_one
+  sta::set_crpr_enabled 1
   report_checks -path_delay max -from $release_clock_pin -to $plane_outputs -format full_clock_expanded -digits 1
 }
 

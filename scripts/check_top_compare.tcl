@@ -39,7 +39,11 @@ proc read_results {file} {
       continue
     }
     if {[lindex $line 0] eq "insertion"} {
-      dict set results insertion [lindex $line 1] [lindex $line 2]
+      if {[llength $line] != 6} {
+        fail "$file has an insertion line with [llength $line] fields: $line"
+        continue
+      }
+      dict set results insertion [lindex $line 1] [format "%s, reference %s to %s" {*}[lrange $line 2 4]]
       continue
     }
     if {[llength $line] != 8} {
@@ -73,25 +77,31 @@ foreach corner [dict get $options -corners] {
   set flat [read_results $work/flat_$corner.txt]
   set top [read_results $work/[dict get $options -top]_$corner.txt]
   set exception [read_results $work/top_exception_$corner.txt]
-  foreach {name results label} [list flat $flat flat top $top top exception $exception top] {
+  foreach {name results label} [list flat $flat flat flat $flat flat_no_credit top $top top exception $exception top] {
     if {![dict exists $results $label]} {
       fail "$corner: the $name results hold no slack of the $label run"
     }
   }
-  if {![dict exists $flat flat] || ![dict exists $top top]} {
+  if {![dict exists $flat flat] || ![dict exists $flat flat_no_credit] || ![dict exists $top top]} {
     continue
   }
 
   # Show the table of this corner
   puts ""
-  puts [format "check_top: %s corner (%s), tolerance %g ps, neighbours clocked %s ps (clk_core) and %s ps (clk_reg) late" \
+  puts [format "check_top: %s corner (%s), tolerance %g ps, clk_core mean %s ps, clk_reg mean %s ps" \
     $corner [dict get $corner_names $corner] $tolerance \
     [dict get $flat insertion clk_core] [dict get $flat insertion clk_reg]]
-  puts [format "check_top: %-19s %-5s %9s %9s %9s %9s %9s  %s" group check "flat ps" "top ps" "top-flat" "widest" ports verdict]
+  puts "check_top: block is the flat block's own slack, credit its clock reconvergence credit, flat the block without it, which the top is held to"
+  puts [format "check_top: %-19s %-5s %9s %9s %9s %9s %9s %9s %9s  %s" group check "block ps" credit "flat ps" "top ps" "top-flat" "widest" ports verdict]
   set faults_here {}
   set exceptions {}
-  dict for {group checks} [dict get $flat flat] {
+  dict for {group checks} [dict get $flat flat_no_credit] {
     dict for {check flat_row} $checks {
+      if {![dict exists $flat flat $group $check]} {
+        fail "$corner $group $check: the flat results have no such group with the credit"
+        continue
+      }
+      set block_worst [dict get $flat flat $group $check worst]
       if {![dict exists $top top $group $check]} {
         fail "$corner $group $check: the top results have no such group"
         continue
@@ -153,6 +163,14 @@ foreach corner [dict get $options -corners] {
         }
       }
       set columns {}
+      foreach value [list $block_worst] {
+        lappend columns [expr {$value eq "none" ? "untimed" : [format %.1f $value]}]
+      }
+      if {$block_worst eq "none" || $flat_worst eq "none"} {
+        lappend columns -
+      } else {
+        lappend columns [format %.1f [expr {$block_worst - $flat_worst}]]
+      }
       foreach value [list $flat_worst $top_worst] {
         lappend columns [expr {$value eq "none" ? "untimed" : [format %.1f $value]}]
       }
@@ -167,7 +185,7 @@ foreach corner [dict get $options -corners] {
         lappend columns [signed [lindex $widest 1]]
       }
       lappend columns "[dict size $top_timed]/[dict size $flat_timed]" [expr {[llength $faults] ? "FAIL" : "pass"}]
-      puts [format "check_top: %-19s %-5s %9s %9s %9s %9s %9s  %s" $group $check {*}$columns]
+      puts [format "check_top: %-19s %-5s %9s %9s %9s %9s %9s %9s %9s  %s" $group $check {*}$columns]
       foreach fault $faults {
         lappend faults_here "$corner $group $check: $fault"
       }

@@ -120,12 +120,12 @@ proc damage_model {source target case} {
   return $edits
 }
 
-# Scale the delay tables of a timing group, leaving the transitions
+# Scale the delay or check tables of a timing group, leaving the transitions
 proc scale_delays {group factor} {
   set scaled {}
   set inside 0
   foreach line $group {
-    if {[regexp {^\s+cell_(rise|fall)\(} $line]} {
+    if {[regexp {^\s+(cell_(rise|fall)|(rise|fall)_constraint)\(} $line]} {
       set inside 1
     } elseif {[regexp {^\s+(rise|fall)_transition\(} $line]} {
       set inside 0

@@ -1,9 +1,10 @@
 # Timing top of sfs
 
-# The caller sets core_insertion and register_insertion, the block's mean
-# clock arrival at its registers in ps at the corner being timed, and
-# plane_exception to 1 to relax the plane writes at the top.
-foreach name {core_insertion register_insertion plane_exception} {
+# The caller sets core_early, core_late, register_early and register_late,
+# the early and late clock arrival in ps at the register from which the
+# block's port budgets count, at the corner being timed, and plane_exception
+# to 1 to relax the plane writes at the top.
+foreach name {core_early core_late register_early register_late plane_exception} {
   if {![info exists $name]} {
     error "sfs_top.sdc: set $name before reading the constraints"
   }
@@ -20,13 +21,16 @@ create_clock -name clk_reg -period $reg_period -waveform [list 0 [expr {$reg_per
 set_propagated_clock [get_clocks {clk_core clk_reg}]
 
 # Clocks of the neighbours
-# The block's budgets count from the mean clock arrival at its registers, so
-# the neighbours' registers are clocked that much after the block's pins, as
-# a chip tree balanced with the block would clock them.
+# The block's budgets count from the clock arrival at the register nearest
+# its mean, so the neighbours' registers are clocked as that register is,
+# early and late, as a chip tree balanced with the block would clock them.
+# A source latency takes no derate, so these are the derated arrivals.
 create_clock -name neighbour_core -period $core_period -waveform [list 0 [expr {$core_period / 2.0}]]
 create_clock -name neighbour_reg -period $reg_period -waveform [list 0 [expr {$reg_period / 2.0}]]
-set_clock_latency -source $core_insertion [get_clocks neighbour_core]
-set_clock_latency -source $register_insertion [get_clocks neighbour_reg]
+set_clock_latency -source -early $core_early [get_clocks neighbour_core]
+set_clock_latency -source -late $core_late [get_clocks neighbour_core]
+set_clock_latency -source -early $register_early [get_clocks neighbour_reg]
+set_clock_latency -source -late $register_late [get_clocks neighbour_reg]
 
 # Set uncertainty
 set all_clocks [get_clocks {clk_core clk_reg neighbour_core neighbour_reg}]
@@ -37,13 +41,19 @@ set_clock_uncertainty -hold 10 $all_clocks
 set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [get_ports -filter "direction == input" *]
 set_load 3 [get_ports -filter "direction == output" *]
 
-# Derate cells, the model included
-# The model's arcs are written at nominal delay, without the block's 5% OCV,
-# so the top derates them as it derates its own cells.
+# Derate the top's cells and wires, but not the model
+# The model already holds the block's derated delays and checks, so a derate
+# at the top would count the block's on-chip variation twice.
 set_timing_derate -early 0.95 -cell_delay
 set_timing_derate -late 1.05 -cell_delay
 set_timing_derate -early 0.95 -net_delay
 set_timing_derate -late 1.05 -net_delay
+set model_cells [get_lib_cells */sfs]
+if {[llength $model_cells] != 1} {
+  error "sfs_top.sdc: found [llength $model_cells] library cells named sfs, expected the model alone"
+}
+set_timing_derate -early 1.0 -cell_delay $model_cells
+set_timing_derate -late 1.0 -cell_delay $model_cells
 
 # Hold scan off
 set_case_analysis 0 [get_ports scan_en]
