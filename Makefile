@@ -364,7 +364,7 @@ signoff: gds views
 release:
 	@if [ -e $(BUILD)/synth.v ]; then echo "release: FAIL $(BUILD) is not empty; a release starts from an empty build folder"; exit 1; fi
 	$(MAKE) gds
-	$(MAKE) signoff-command SIGNOFF_ARGS="--release --record"
+	$(MAKE) signoff-command SIGNOFF_ARGS=--release
 	$(MAKE) own-checks
 	$(MAKE) views
 
