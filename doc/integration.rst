@@ -8,7 +8,7 @@ is a flat ASAP7 block of 384.48 x 194.40 um with fourteen SRAMs, a 1.35 GHz core
 675 MHz register clock. These notes give what the chip around the block must provide and what
 you receive with it. The ports and registers are specified in the interface specification, and
 the function and the physical plan in the specification. Every measured figure is collected in
-the last section, `Figures of the closing run`_.
+the last section, `Figures of the release run`_.
 
 Hand-off views
 ==============
@@ -81,7 +81,7 @@ two clock pins and the two reset pins sit on M5 at the west end of the south edg
 clocks enter at the southwest corner. The supply pins ``VDD`` and ``VSS`` are on M9. The
 obstructions cover M1 to M9: signals use M1 to M7, and the block's own grid takes M8 and M9
 around its supply pins, so route nothing of the top over the block on those layers either.
-The figures below were read from ``sfs.lef`` of the closing run's views.
+The figures below were read from ``sfs.lef`` of the release run's views.
 
 .. list-table::
    :header-rows: 1
@@ -181,7 +181,7 @@ sets the row time. For a sink that accepts r beats per cycle, with r at most 0.5
 about 900/r + 480 cycles, which is 2,280 at one beat in two cycles. Below about 0.45 beats per
 cycle a row takes longer than the goal of 2,500 cycles, and the block falls behind the line
 time. The workload run of the testbench uses a sink at one beat in two cycles, and its
-``row_cycles`` is in the figures of the closing run.
+``row_cycles`` is in the figures of the release run.
 
 The sink receives the bursts in the order of the specification, section Row scheduler, and must
 place each beat by ``m_pln_row`` and ``m_pln_plane``. Rows leave in pairs, and the order within a
@@ -248,7 +248,7 @@ gives their exact places.
      - 200 MHz on both clock ports, edge-aligned, with ``scan_en`` high.
 
 The insertion cap keeps the block balanced with the video pipeline. To balance your tree, take
-the block's mean insertion delay of each clock at SS and at FF from the figures of the closing
+the block's mean insertion delay of each clock at SS and at FF from the figures of the release
 run, and clock the registers of the video source, the DMA and the sink at the same time as the
 block's registers.
 
@@ -497,7 +497,7 @@ early copies of the corner's libraries and parasitics, scaled by those factors
   ``scripts/top/sfs_top.sdc`` does.
 * Clock the block's neighbours as the block's budgets count: from the clock arrival at the
   register nearest the mean (`Port timing`_), whose early and late arrivals are given in
-  `Figures of the closing run`_. They spread wider than the 5% derate alone, because the
+  `Figures of the release run`_. They spread wider than the 5% derate alone, because the
   slews of the early and late clock paths differ as well.
 * Every boundary path then reads the flat block's slack without its clock reconvergence
   credit. The block's own timing takes credit for the tree that its reference register shares
@@ -511,18 +511,19 @@ early copies of the corner's libraries and parasitics, scaled by those factors
 
 ``make check-top`` times a small top around the block from its abstract and models, at SS and
 FF, against the flat block timed without the credit, and fails where any port differs by more
-than 10 ps. On the closing run's layout it passed: every group's worst port within 1.7 ps, and
+than 10 ps. In the release run it passed: every group's worst port within 1.7 ps, and
 9.8 ps at the widest single port (``m_pln_tdata[107]``, setup at SS); the timing record of the
 models at a top (``runs/top_timing.rst``) gives the tables. Its self-test sees it fail on four
 damaged models.
 
-Figures of the closing run
+Figures of the release run
 ==========================
 
-Every figure below comes from the closing run (``runs/closure.rst``), a clean build of commit
-21bb721 that gave SIGNOFF PASS. The source column names the report of that build that the
-figure was read from. A later release run replaces these tables. Figures marked as estimates
-rest on the typical-only memory views.
+Every figure below comes from the release run of version 1.0 (``runs/release_1_0.rst``), a
+clean build of commit 39d28b1 that gave SIGNOFF PASS under the release bars. The source column
+names the report of that build that the figure was read from. The release layout is the
+closing run's bit for bit, and so are these figures. Figures marked as estimates rest on the
+typical-only memory views.
 
 .. list-table:: Clock trees, functional mode and scan shift alike
    :header-rows: 1
@@ -585,6 +586,17 @@ rest on the typical-only memory views.
      - 10.1 ps at SS and 13.7 ps at FF on ``clk_core`` (at most 37.0 ps), 1.1 ps at FF on
        ``clk_reg`` (at most 74.1 ps)
      - sign-off report, clocks
+   * - Reference register of the port budgets, ``clk_core``, early to late arrival
+     - 272.5 to 317.1 ps at SS (mean of the registers 294.8 ps), 189.6 to 218.3 ps at FF (mean
+       203.9 ps)
+     - check-top flat session
+   * - Reference register of the port budgets, ``clk_reg``, early to late arrival
+     - 269.2 to 307.7 ps at SS (mean 288.4 ps), 184.4 to 209.4 ps at FF (mean 196.9 ps)
+     - check-top flat session
+   * - Least boundary slack at a top through the models
+     - 35.5 ps setup (coefficient inputs, SS), 13.9 ps hold (register inputs, FF); the block's
+       own figures less its clock reconvergence credit of up to 31.3 ps at the outputs
+     - check-top log
    * - Clock slew, worst pin at TT
      - 39.0 ps (at most 60 ps)
      - sign-off report, clocks

@@ -243,3 +243,13 @@ the beat that a mid-row frame start splits, for the failing test of ``bench_fram
      - --
      - --
      - 46729dd
+   * - Release 1.0, SIGNOFF PASS with the release bars, layout as the closing run's
+       (``release_1_0.rst``)
+     - sign-off
+     - +36.8
+     - 0
+     - +10.1
+     - 0
+     - 0
+     - 46,718
+     - 39d28b1

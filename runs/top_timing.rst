@@ -17,7 +17,9 @@ The final check ran on the closing run's layout (the build of commit 21bb721),
 with the views written by ``flow/views.tcl`` of commit 46729dd and the check
 scripts of the commit that adds this section. It passes: every one of the 32
 port groups at both corners lies within 1.7 ps of the flat block at its worst
-port, and the widest difference at any one port is 9.8 ps.
+port, and the widest difference at any one port is 9.8 ps. The release run of
+version 1.0 (``runs/release_1_0.rst``), on the same layout bit for bit, gave
+the same figures to 0.1 ps.
 
 Three things changed from the first check, below:
 
@@ -45,27 +47,27 @@ Three things changed from the first check, below:
    give that credit. The check holds the top to the flat block timed without
    it, and shows the credit beside it.
 
-======================= ====== ====== ====== ====== ====== ======
-Group and check          Block  Credit Flat   Top    Top-   Widest
-                         SS     SS     SS     SS     flat   port
-======================= ====== ====== ====== ====== ====== ======
-pixel_inputs setup       84.1   0.0    84.1   83.9   -0.2   -6.1
-pixel_inputs hold        58.3   0.0    58.3   59.6   +1.3   +5.9
-pixel_ready setup        101.8  15.8   86.1   84.8   -1.3   -1.3
-pixel_ready hold         190.6  15.8   174.9  174.1  -0.7   -0.7
-coefficient_inputs setup 37.0   0.0    37.0   35.5   -1.5   -1.5
-coefficient_inputs hold  55.4   0.0    55.4   55.1   -0.3   -0.8
-coefficient_ready setup  95.4   15.8   79.7   79.6   -0.1   -0.1
-coefficient_ready hold   102.3  15.8   86.5   86.2   -0.3   -0.3
-plane_outputs setup      92.5   25.4   67.1   69.2   +2.0   +9.8
-plane_outputs hold       79.0   25.4   53.6   53.1   -0.4   +4.3
-plane_ready setup        59.7   0.0    59.7   59.0   -0.7   -0.7
-plane_ready hold         92.4   0.0    92.4   92.2   -0.1   -0.1
-register_inputs setup    118.2  0.0    118.2  117.2  -1.0   -8.4
-register_inputs hold     55.5   0.0    55.5   55.1   -0.4   -0.5
-register_outputs setup   349.5  31.3   318.1  316.4  -1.7   -1.7
-register_outputs hold    118.0  31.3   86.7   86.1   -0.6   -0.7
-======================= ====== ====== ====== ====== ====== ======
+========================== ======= ======= ======= ======= ======= =======
+Group and check            Block   Credit  Flat    Top     Top-    Widest
+                           SS      SS      SS      SS      flat    port
+========================== ======= ======= ======= ======= ======= =======
+pixel_inputs setup         84.1    0.0     84.1    83.9    -0.2    -6.1
+pixel_inputs hold          58.3    0.0     58.3    59.6    +1.3    +5.9
+pixel_ready setup          101.8   15.8    86.1    84.8    -1.3    -1.3
+pixel_ready hold           190.6   15.8    174.9   174.1   -0.7    -0.7
+coefficient_inputs setup   37.0    0.0     37.0    35.5    -1.5    -1.5
+coefficient_inputs hold    55.4    0.0     55.4    55.1    -0.3    -0.8
+coefficient_ready setup    95.4    15.8    79.7    79.6    -0.1    -0.1
+coefficient_ready hold     102.3   15.8    86.5    86.2    -0.3    -0.3
+plane_outputs setup        92.5    25.4    67.1    69.2    +2.0    +9.8
+plane_outputs hold         79.0    25.4    53.6    53.1    -0.4    +4.3
+plane_ready setup          59.7    0.0     59.7    59.0    -0.7    -0.7
+plane_ready hold           92.4    0.0     92.4    92.2    -0.1    -0.1
+register_inputs setup      118.2   0.0     118.2   117.2   -1.0    -8.4
+register_inputs hold       55.5    0.0     55.5    55.1    -0.4    -0.5
+register_outputs setup     349.5   31.3    318.1   316.4   -1.7    -1.7
+register_outputs hold      118.0   31.3    86.7    86.1    -0.6    -0.7
+========================== ======= ======= ======= ======= ======= =======
 
 Slack in ps, worst over the group's ports. Block is the flat block's own
 slack, Credit the clock reconvergence credit in it, Flat the block without the
