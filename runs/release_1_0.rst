@@ -203,7 +203,7 @@ hand-off ``sfs.v``                          2fd02337c957efcc8f847f40d60062bb735d
 
 Compared instance by instance (a short script read after the run, not part of the build),
 ``sfs.v`` and the netlist that sign-off wrote from the DEF hold the same 83,864 instances
-(83,850 cells and 14 memories) with the same masters. In the same run eqcheck proved
+(83,850 cells and 14 memories) with the same masters. In the same run the equivalence checker proved
 ``final.v`` equivalent to the RTL (``make equiv``, exit 0, with ``scan_en`` held at 0 and
 ``scan_out`` left out), and sign-off's own equiv check passed on its netlist.
 
