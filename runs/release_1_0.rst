@@ -201,7 +201,7 @@ hand-off ``sfs.v``                          2fd02337c957efcc8f847f40d60062bb735d
 ``build/flow/final.gds``, ``sfs.gds``       1c9259e76a4e24e99d55d3f00652d9f513a9bfcd30ade7254d9e5049d3b9b813
 =========================================== ====================================================================
 
-Compared instance by instance (a short script read after the run, not part of the build),
+Compared instance by instance (by a short script run after the release, not part of the build),
 ``sfs.v`` and the netlist that sign-off wrote from the DEF hold the same 83,864 instances
 (83,850 cells and 14 memories) with the same masters. In the same run the equivalence checker proved
 ``final.v`` equivalent to the RTL (``make equiv``, exit 0, with ``scan_en`` held at 0 and
