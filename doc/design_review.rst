@@ -236,3 +236,71 @@ fixes.
        row-pair order follow f across the wrap.
      - Resolved in the specification, with no change to the hardware.
      - ``test=frame_wrap`` (``make bench-wrap``, RTL only)
+
+The clock gate in front of the lane array, added to save power, changed the clock plan and had
+a review of the same kind, from the requirements, the specification and the change alone. It
+worked cases cycle by cycle through the gated array and found no serious fault. Its own scratch
+simulation of the gated array beside an ungated copy, which is not part of the project, failed
+on two broken enables (without the E6 flag, and without the reset term) and passed the change.
+
+.. list-table:: Findings on the lane clock gate
+   :header-rows: 1
+   :widths: 5 35 8 27 25
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - G1
+     - The RTL comment said that the lanes load while a lane-cycle is in E1 to E5. The gate must
+       also open the edge after a lane-cycle's E6 cycle, which clears ``e6_valid``. An enable
+       trimmed to the comment holds ``e6_valid`` high, and the packers take the same lane-cycle
+       in every cycle.
+     - minor
+     - Comment corrected to E1 to E6. The RTL was right.
+     - Assertion ``lane_gate_closed`` in ``sfs`` (``e6_valid`` low whenever the gate is closed),
+       in every bench run
+   * - G2
+     - The spare latency cycle is kept for a distribution register between E1 and E2. With that
+       register the five flags no longer cover E6, and ``e6_valid`` stays high behind a closed
+       gate.
+     - minor
+     - The specification states that the flags cover every array stage up to the edge that
+       clears ``e6_valid``, so such a register needs a sixth flag.
+     - Assertion ``lane_gate_closed``
+   * - G3
+     - The gate count in the clock tree section went from 37 to 39 for one new gate. A second
+       copy of ``u_lane_gate`` would split the slices over two gates and put the 5 ps E3 minus
+       E2 agreement at risk.
+     - minor
+     - The count is taken from the run. The earlier figure of 37 was stale, since release 1.0
+       had 38 gates. Synthesis keeps every wrapper gate as one cell.
+     - Synthesis log (39 gates kept), clock tree stage log (39 gates placed), E3 minus E2
+       report in every stage
+   * - G4
+     - The minimum reset length table had the latches pass the open enable at edge 3 and the
+       registers reset at edge 4. The latch passes ``reset`` in the low phase before edge 3, so
+       gated and ungated registers both reset at edge 3.
+     - minor
+     - Table corrected. The four-cycle minimum is kept, with one edge in hand.
+     - ``test=reset_core``, ``test=reset_both`` at the minimum length
+   * - G5
+     - The specification said that ``e6_code`` and the row flags hold an earlier lane-cycle's
+       values behind a closed gate. They hold what the last open edge loaded from a bubble on
+       the E1 bus.
+     - minor
+     - Reworded. Every reader in the back end qualifies them with the valid flag.
+     - Every bench run, which checks each output in every cycle
+   * - G6
+     - The table of units still gave the lane array, the lanes and the threshold unit on the
+       core clock and did not list the gate in ``sfs``.
+     - minor
+     - Table updated.
+     - None needed (document only)
+
+The review left four points open, because they need layout figures. The setup of the gate's
+enable against its early clock, the gate's threshold flavour against the SLVT tree, and the
+balance of the gated branch against the rest of the tree are settled by the release run's timing
+and clock reports. The readers of the held outputs were checked in the RTL, but no four-state run
+forces them to X outside a valid lane-cycle.

@@ -58,7 +58,8 @@ Units
      - Function
    * - ``sfs``
      - both
-     - Top level with the reset synchronizers, the event hold and the latency assertions.
+     - Top level with the reset synchronizers, the event hold, the lane clock gate with its
+       five in-flight flags, and the latency assertions.
    * - ``sfs_reset_sync``
      - own
      - Reset synchronizer of one domain.
@@ -82,13 +83,13 @@ Units
      - core
      - Issue, framing checks, fill, tags, frame count and the settings copy.
    * - ``sfs_lane_array``
-     - core
+     - gated core
      - Threshold unit, 24 lanes and the flag pipeline E2 to E6. Registers the E6 bus.
    * - ``sfs_threshold``
-     - core
+     - gated core
      - Eight dither thresholds per row.
    * - ``sfs_lane``
-     - core
+     - gated core
      - One correction lane, stages E2 to E6, with its slice's threshold register.
    * - ``sfs_backend``
      - core
@@ -665,6 +666,28 @@ which the core reset clears, and are sampled by the sticky status bits in ``clk_
 sticky bit lives in ``clk_reg``. A reset of either domain alone can therefore lose an event that
 is being held, but never invents one.
 
+Clock gates
+-----------
+
+Registers that load only now and then take their clock through ``sfs_clock_gate``. Each gate
+opens while its enable is high and while its domain's ``reset`` is high, and ``scan_en`` opens
+every gate in shift.
+
+The lane array has one gate, ``u_lane_gate`` in ``sfs``, in front of all of it: the lanes'
+stage registers, the threshold registers, the valid and row flags and the threshold unit. Five
+flags in ``sfs`` (``lane_cycle_in_flight``) follow ``e1_valid`` from E2 to E6, and the gate is
+open while ``e1_valid`` or any of them is high. The array therefore runs from the cycle in which
+a lane-cycle reaches E1 until the edge that clears ``e6_valid`` after the last one, and its own
+valid flags are all zero whenever the gate is closed. While it is closed, every register of the
+array holds its value, and ``e6_valid`` stays low, which an assertion in ``sfs`` checks. The
+other outputs of the array (``e6_code`` and the row flags) then hold what the last open edge
+loaded from a bubble on the E1 bus, which is no lane-cycle's result, and nothing reads them
+without ``e6_valid``. On the workload the gate is open about 965 of the 2,289 cycles of a row.
+
+The flags must cover every stage of the array from the first one that ``e1_valid`` loads to the
+edge that clears ``e6_valid``. A distribution register between E1 and E2, for which the latency
+keeps a spare cycle, therefore needs a sixth flag.
+
 Reset synchronizer
 ------------------
 
@@ -704,9 +727,10 @@ after the pin falls do the following.
    * - 1 and 2
      - The two plain stages carry the assertion into ``reset``.
    * - 3
-     - The clock gates' latches pass the open enable.
+     - Every register, gated or not, takes its reset value. The clock gates' latches pass the
+       open enable in the low phase before this edge.
    * - 4
-     - Every register, gated or not, takes its reset value.
+     - None. The fourth cycle is kept in hand.
 
 Every register of the domain has a synchronous reset, so one edge clears the deepest pipeline
 as well. After the pin rises, ``reset_n_async`` rises after two edges and ``reset`` falls after
@@ -920,7 +944,7 @@ differently between corners. The tree is measured at the floorplan stage and aft
 As built, each clock has a trunk of SLVT buffers from its pin to the centre of its sinks, and
 every clock cell is SLVT, because LVT and RVT trees came out at 393 to 522 ps of insertion.
 Each memory hangs on the register tree through a buffer of its own one level above the leaves,
-since a memory clock pin (25 fF) on a leaf net raised that leaf's slew to 100 ps. The 37 clock
+since a memory clock pin (25 fF) on a leaf net raised that leaf's slew to 100 ps. The 39 clock
 gates are sized up and placed at the centre of their registers. ``clk_reg`` is padded with
 stacked buffers at its root, chosen for their small drift between SS and FF, and the padding is
 balanced again at global route and in the ECO. The final figures are in the project's run

@@ -153,9 +153,38 @@ module sfs #(
     .half_free         (half_free)
   );
 
+  // Track lane-cycles in flight
+  // These flags follow the array's own valid flags from E2 to E6, so the gate
+  // stays open until the last lane-cycle has left E6 and the array's flags are
+  // back to zero.
+  logic [6:2] lane_cycle_in_flight;
+
+  always_ff @(posedge clk_core) begin
+    if (core_reset) begin
+      lane_cycle_in_flight <= '0;
+    end else begin
+      lane_cycle_in_flight <= {lane_cycle_in_flight[5:2], e1_valid};
+    end
+  end
+
+  // Gate the lane clock
+  // The lanes load only while a lane-cycle is in E1 to E6, and the rest of the
+  // time they would reload what no output reads.
+  logic lane_clock_enable;
+  logic lane_clock;
+
+  assign lane_clock_enable = e1_valid | (|lane_cycle_in_flight) | core_reset;
+
+  sfs_clock_gate u_lane_gate (
+    .clk         (clk_core),
+    .enable      (lane_clock_enable),
+    .test_enable (scan_en),
+    .clk_gated   (lane_clock)
+  );
+
   // Correction lanes
   sfs_lane_array #(.LANES(LANES)) u_lanes (
-    .clk          (clk_core),
+    .clk          (lane_clock),
     .reset        (core_reset),
     .e1_valid     (e1_valid),
     .e1_fill      (e1_fill),
@@ -263,6 +292,11 @@ module sfs #(
     @(posedge clk_core) disable iff (core_reset !== 1'b0 || core_reset_n_async !== 1'b1)
     $past(read_bypass_e0, 7) && !reset_in_span |-> e6_valid
   ) else $error("latency: bypass load at E0 did not reach E6 six edges later");
+
+  lane_gate_closed : assert property (
+    @(posedge clk_core) disable iff (core_reset !== 1'b0 || core_reset_n_async !== 1'b1)
+    !lane_clock_enable |-> !e6_valid
+  ) else $error("lane gate: closed with e6_valid high");
 
   e6_valid_source : assert property (
     @(posedge clk_core) disable iff (core_reset !== 1'b0 || core_reset_n_async !== 1'b1)
