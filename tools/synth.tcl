@@ -43,6 +43,12 @@ set_design_rules -same_polarity
 set_register_policy keep
 set_keep_registers
 
+# Build the lane once
+# Every slice then holds the same cells on the same nets, so the lanes can
+# agree in timing without levelling. The netlist is written flat, and the
+# lane's cells keep its path in their names.
+set_keep_hierarchy -ports sfs_lane
+
 # Read the design
 read_rtl -top sfs -parameter LANES=$lanes {*}$sources
 set_reset_inputs {rst_core_n rst_reg_n}
@@ -62,7 +68,7 @@ synthesize
 
 # Write netlist and reports
 file mkdir [file dirname $netlist]
-write_netlist $netlist
+write_netlist -flat -paths $netlist
 report_results
 report_results > $report.results.rpt
 report_cell_usage -flat > $report.cells.rpt
