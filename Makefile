@@ -199,6 +199,9 @@ $(BUILD)/final.odb: $(BUILD)/eco.odb flow/finish.tcl $(BACKEND_SETTINGS)
 
 $(BUILD)/final.def $(BUILD)/final.v $(BUILD)/final.spef: $(BUILD)/final.odb ;
 
+# Date the GDS and parasitics headers by the commit, or by 0 outside git
+export SOURCE_DATE_EPOCH := $(or $(SOURCE_DATE_EPOCH),$(shell git log -1 --format=%ct 2>/dev/null),$(warning SOURCE_DATE_EPOCH=0 dates the GDS and SPEF headers since git gives no commit)0)
+
 # GDS merge of the final DEF with the cells' layouts
 gds: $(BUILD)/final.gds doc/images/sfs_final.png
 

@@ -1,6 +1,9 @@
 # GDS merge of sfs
 
+import datetime
+import os
 import re
+import struct
 import subprocess
 import sys
 
@@ -19,11 +22,47 @@ def fail(message):
     sys.exit(1)
 
 
+def stamp_headers(path, moment):
+    """Write one time into the library header and every structure header."""
+    fields = (moment.year, moment.month, moment.day, moment.hour, moment.minute, moment.second)
+    stamp = struct.pack(">12h", *fields, *fields)
+    record = struct.Struct(">HH").unpack_from
+    with open(path, "r+b") as stream:
+        data = stream.read()
+
+        # Find the BGNLIB and BGNSTR records up to ENDLIB
+        headers = []
+        offset = 0
+        kind = 0
+        try:
+            while kind != 0x0400:
+                size, kind = record(data, offset)
+                if kind == 0x0102 or kind == 0x0502:
+                    headers.append(offset)
+                elif size < 4:
+                    fail(f"{path} has a record of {size} bytes at byte {offset}")
+                offset += size
+        except struct.error:
+            fail(f"{path} ends without ENDLIB")
+
+        # Check that each was written with zeros, then stamp it
+        for offset in headers:
+            if data[offset:offset + 2] != b"\x00\x1c" or any(data[offset + 4:offset + 28]):
+                fail(f"{path} has a header at byte {offset} that was written with a time")
+        for offset in headers:
+            stream.seek(offset + 4)
+            stream.write(stamp)
+    return len(headers)
+
+
 # Gather the kit's files named by the settings
 def_file = globals().get("def_file")
 gds_file = globals().get("gds_file")
 if not def_file or not gds_file:
     fail("give -rd def_file=DEF -rd gds_file=GDS")
+stamp = os.environ.get("SOURCE_DATE_EPOCH")
+if stamp is not None and not stamp.isdigit():
+    fail(f"SOURCE_DATE_EPOCH is {stamp!r}, not a count of seconds")
 tech_lef, cell_lefs, macro_lefs, cell_gds, tech_file, allow_empty = settings(
     ["$tech_lef", "[cell_lefs $vt_layout]", "$macro_lefs", "$gds_cells", "$gds_tech", "$gds_allow_empty"])
 print(f"gds: {len(cell_gds)} cell libraries, {len(macro_lefs)} memory views without layout", flush=True)
@@ -72,5 +111,19 @@ if via_shapes == 0:
     fail("no via shapes above V1")
 print(f"gds: {via_shapes} via shapes above V1", flush=True)
 
-layout.write(gds_file)
-print(f"gds: wrote {gds_file}", flush=True)
+# Write the GDS with the commit's time in its headers
+# KLayout can only write the current time or zeros into the library and
+# structure headers, so the file is written with zeros and the headers then
+# take SOURCE_DATE_EPOCH, which the Makefile sets from the commit. Two builds of
+# one commit then give the same bytes.
+if stamp is None:
+    layout.write(gds_file)
+    print(f"gds: wrote {gds_file} with the current time, since SOURCE_DATE_EPOCH is not set", flush=True)
+else:
+    moment = datetime.datetime.fromtimestamp(int(stamp), datetime.timezone.utc)
+    save_options = pya.SaveLayoutOptions()
+    save_options.gds2_write_timestamps = False
+    layout.write(gds_file, save_options)
+    headers = stamp_headers(gds_file, moment)
+    print(f"gds: wrote {gds_file}, the library and {headers - 1} structures stamped "
+          f"{moment:%Y-%m-%d %H:%M:%S} UTC", flush=True)
