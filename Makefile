@@ -380,3 +380,32 @@ signoff-command:
 own-checks:
 	$(MAKE) -k bench-wrap check-flow check-floorplan scan-sim four-state check-slvt equiv check-top check-top-selftest check-slices \
 		SLICES_DATABASE=build/signoff/sfs/layout/final.def SLICES_PARASITICS=build/signoff/sfs/parasitics/SS.spef
+
+# ---------------------------------------------------------------------------
+# Power by cell class
+# ---------------------------------------------------------------------------
+
+.PHONY: power-classes power-classes-selftest
+
+# Power by cell class from the sign-off run's power table
+power-classes:
+	python3 scripts/power_classes.py build/signoff/sfs/power
+
+# The class table must pass the intact small table and fail each damaged one
+power-classes-selftest:
+	@mkdir -p build
+	@python3 scripts/power_classes.py --table tests/cases/power_classes/intact.tsv \
+		--report tests/cases/power_classes/report.json > build/power_classes_case.log 2>&1 \
+		|| { cat build/power_classes_case.log; echo "power-classes-selftest: FAIL the intact table failed"; exit 1; }
+	@echo "power-classes-selftest: the intact table passed"
+	@for case in tests/cases/power_classes/*.tsv; do \
+		[ "$$case" = tests/cases/power_classes/intact.tsv ] && continue; \
+		echo "power-classes-selftest: $$case"; \
+		if python3 scripts/power_classes.py --table $$case --report tests/cases/power_classes/report.json \
+			> build/power_classes_case.log 2>&1; then \
+			echo "power-classes-selftest: FAIL the class table passed $$case"; exit 1; \
+		fi; \
+		grep -q "^power_classes: FAIL" build/power_classes_case.log \
+			|| { echo "power-classes-selftest: FAIL no FAIL line for $$case"; exit 1; }; \
+		grep "^power_classes: FAIL" build/power_classes_case.log | sed 's/^/  /'; \
+	done; echo "power-classes-selftest: every damaged table failed"

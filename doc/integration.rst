@@ -419,6 +419,130 @@ densely as the pattern below.
 analysis holds the bumps at an ideal supply of 0.7 V. Your grid's own drop to the bumps adds to
 the block's, so the chip's limit must be shared between your grid and the block.
 
+Make-up of the power figure
+---------------------------
+
+The sign-off power figure is taken at TT on the workload run of the testbench, with the
+extracted parasitics of the final layout. It has two parts. The first is the power of every
+leaf instance of the final netlist as the timer computes it from Liberty, which the sign-off
+run writes one row per instance to ``power/instances.tsv``. The memories are among these
+instances, with the power that the kit's memory Liberty gives them. The second is
+``power.macro_mw`` from the sign-off limits, which the sign-off command adds to each instance of
+the named macro: 3.0 mW per ``fakeram7_256x256`` and 1.5 mW per ``fakeram_256x128``. These are
+the macro figures that the specification counts for the static IR drop limit (section Power
+grid), and the IR drop analysis takes each memory at its row of the table plus the same
+addition. The command's power check notes that the memories' power is only what Liberty and
+``power.macro_mw`` state, so the power figure and the IR drop are estimates.
+
+The memories therefore appear in both parts. The kit's memory Liberty is a typical-only model
+whose power does not depend on reads or writes. It charges 1.345 pJ at each edge of the clock
+pin and gives 128.9 uW of leakage, the same for both sizes, so every memory shows about 3.78 mW
+at the workload's 1.35 GHz, of which 3.63 mW is on the clock pin. The addition is a fixed
+figure per macro that comes on top of it and does not replace it. The report's macro power
+(``macro_power_mw``, 89.0 mW in release 1.0) is the sum of the two, 53.0 mW of Liberty power and
+36.0 mW of ``power.macro_mw`` for the 14 memories.
+
+``scripts/power_classes.py`` sorts the instance table into the classes below and checks the
+sums against the sign-off report. Run it from the project root on a sign-off run's power
+folder (``python3 scripts/power_classes.py build/signoff/sfs/power``). It reads
+``power.macro_mw`` from ``signoff/sfs.toml`` and its include, and ``report.json`` beside the
+power folder. A class is chosen by the cell's master first, and a buffer by the name that the
+flow gives it when the flow adds it. A cell that no rule takes fails the script, so a new kind
+of cell or a new macro must get its rule before the figures can be read.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Class
+     - Rule
+   * - Memories
+     - Masters listed under ``power.macro_mw``.
+   * - Lane registers
+     - Flip-flops (``SDF*``, ``DFF*``, ``ASYNC_DFF*``) and latches (``DLL*``, ``DHL*``) under
+       ``u_lanes.g_lane[*].u_lane``.
+   * - Other registers and lockup latches
+     - The other flip-flops and latches, with the reset synchronizers and the scan lockup
+       latches.
+   * - Clock buffers and leaves
+     - Buffers and inverters named ``clkbuf_*`` by the tree builder, the trunks
+       ``clk_core_trunk_*`` and ``clk_reg_trunk_*`` and their clones, the padding
+       ``clk_reg_pad_*``, and the scripted ``lane_leaf_*``, ``lane_spine_*`` and
+       ``memory_leaf_*``.
+   * - Clock gates
+     - Every ``ICG*``, wherever it stands in the hierarchy.
+   * - Hold buffers
+     - Buffers named ``hold*`` by the hold repair.
+   * - Port buffers
+     - Buffers named ``port_buffer*`` at the clock tree stage.
+   * - Other logic
+     - Every other combinational cell of the kit, the repair's ``rebuffer*``, ``load_slew*`` and
+       ``remap*`` among them.
+   * - Fill and taps
+     - ``FILLER*`` and ``TAPCELL*``, which must show no power.
+
+The script fails on a cell that no class takes, a row that cannot be read, a missing file,
+column or report figure, fill with power, and any of the sums below that differ by more than
+0.1 mW.
+
+* The instance table against the report's internal, switching and leakage power.
+* The standard cells against the report's clock, sequential, combinational and pad power.
+* The memories' Liberty power plus ``power.macro_mw`` against the report's macro power.
+* The instance table plus ``power.macro_mw`` against the report's total.
+
+The figures below come from the script on the power table and report of the release run of
+version 1.0 (``runs/release_1_0.rst``), where every sum agreed within 0.001 mW. The classes
+also match the timer's own groups in the report. Clock buffers and clock gates make its clock
+power of 8.52 mW, the registers its sequential power of 21.19 mW, and hold buffers, port buffers
+and other logic its combinational power of 14.06 mW.
+
+.. list-table:: Power on the workload at TT by class
+   :header-rows: 1
+   :widths: 46 27 27
+
+   * - Class
+     - Release 1.0, cells
+     - Release 1.0, mW
+   * - Lane registers
+     - 3,192
+     - 6.37
+   * - Other registers and lockup latches
+     - 15,751
+     - 14.82
+   * - Clock buffers and leaves
+     - 939
+     - 8.45
+   * - Clock gates
+     - 38
+     - 0.07
+   * - Hold buffers
+     - 19,302
+     - 3.38
+   * - Port buffers
+     - 1,295
+     - 0.51
+   * - Other logic
+     - 43,333
+     - 10.17
+   * - Fill and taps
+     - 734,948
+     - 0.00
+   * - Standard cells
+     - 818,798
+     - 43.78
+   * - Memories, Liberty
+     - 14
+     - 52.98
+   * - Instance table
+     - 818,812
+     - 96.76
+   * - Memories, ``power.macro_mw``
+     - 14
+     - 36.00
+   * - Sign-off figure
+     -
+     - 132.76
+
 Scan
 ====
 
