@@ -89,7 +89,8 @@ if {$view eq "constraints"} {
   # two cycles, and a model cannot hold that exception, so the arc from the
   # release into each gate is disabled here. The block's own sign-off times it.
   set release_register [get_cells {u_core_reset.release_stage[1]*}]
-  set disabled 0
+  set release_arcs {}
+  set kept_pins {}
   foreach port [get_ports {m_pln_tdata[*] m_pln_tvalid m_pln_tlast m_pln_row[*] m_pln_plane[*]}] {
     set gate [get_cells -of_objects [get_pins -of_objects [get_nets -of_objects $port] -filter "direction == output"]]
     set inputs [get_pins -of_objects $gate -filter "direction == input"]
@@ -100,12 +101,42 @@ if {$view eq "constraints"} {
     foreach gate_pin $inputs {
       set starts [lmap cell [get_fanin -to $gate_pin -startpoints_only -only_cells] { get_full_name $cell }]
       if {[get_full_name $release_register] in $starts} {
-        set_disable_timing -from [get_property $gate_pin lib_pin_name] -to Y $gate
-        incr disabled
+        lappend release_arcs [list [get_property $gate_pin lib_pin_name] $gate]
+        set gate_output [get_pins -of_objects $gate -filter "direction == output"]
+        lappend kept_pins {*}[get_pins -of_objects [get_nets -of_objects $gate_output] -filter "direction == input"]
       }
     }
   }
-  puts "views: $disabled reset release arcs into the plane-write gates left out of the model"
+
+  # Find the outputs that also feed logic inside the block
+  foreach port [all_outputs] {
+    lappend kept_pins {*}[get_pins -of_objects [get_nets -of_objects $port] -filter "direction == input"]
+  }
+
+  # Keep the block's slews behind the plane-write gates and the fed-back outputs
+  # The timer gives a gate output the worst slew of all its inputs, so in the
+  # block the slow release input sets the slew that the plane-write data paths
+  # see, and a disabled arc takes that slew away (up to 10 ps at SS). The model
+  # writer also times the inputs with every output at the last point of its
+  # load axis, which slows the AXI4-Lite handshake inputs that read their own
+  # ready or valid output (up to 8 ps). The slews at these pins are therefore
+  # read before any arc is disabled, and set on the pins again afterwards.
+  set kept_slews {}
+  foreach pin [lsort -unique $kept_pins] {
+    lappend kept_slews $pin [lmap property {slew_max_rise slew_max_fall slew_min_rise slew_min_fall} { get_property $pin $property }]
+  }
+  foreach arc $release_arcs {
+    set_disable_timing -from [lindex $arc 0] -to Y [lindex $arc 1]
+  }
+  foreach {pin slews} $kept_slews {
+    lassign $slews max_rise max_fall min_rise min_fall
+    set_assigned_transition -max -rise $max_rise $pin
+    set_assigned_transition -max -fall $max_fall $pin
+    set_assigned_transition -min -rise $min_rise $pin
+    set_assigned_transition -min -fall $min_fall $pin
+  }
+  puts "views: [llength $release_arcs] reset release arcs into the plane-write gates left out of the model"
+  puts "views: slews kept at [expr {[llength $kept_slews] / 2}] pins behind those gates and the outputs fed back"
   write_timing_model -library_name sfs_$view $view_dir/sfs_$view.lib
   puts "views: wrote $view_dir/sfs_$view.lib"
 }

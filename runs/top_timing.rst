@@ -88,7 +88,7 @@ the block's own sign-off gives at the outputs at SS. The least at the top is
 
 The widest single-port differences (9.8 ps at ``m_pln_tdata[107]`` setup,
 -8.4 ps at one register input at SS) are within the tolerance but close to it.
-Their cause was not traced.
+`Widest port differences`_ traces their cause.
 
 First check: models at nominal delay
 ------------------------------------
@@ -270,7 +270,130 @@ exceptions came from separate runs outside ``make check-top``.
 
 The derated copies carry the wire derate as a change of resistance. That moves
 each wire's delay by the factor, as the timer's derate does, but also the slews
-at the wire's loads, which the timer's derate leaves alone; the effect was not
-measured apart from the whole comparison. The flat block is compared without
+at the wire's loads, which the timer's derate leaves alone. With ideal inputs
+the derated copies put every port within 1.3 ps of the timer's derates at SS
+(`Widest port differences`_). The flat block is compared without
 its clock reconvergence credit, so the credit itself (up to 31.3 ps at SS) is
 the block's own figure and is not judged at the top.
+
+Widest port differences
+-----------------------
+
+The per-port results of the final check were ranked, and the sessions behind
+the widest ports were repeated on the release layout, with the views of commit
+46729dd and the check scripts of commit 3e23865. The widest ports at SS were
+``m_pln_tdata[107]`` (+9.8 ps), ``m_pln_tdata[21]`` and ``m_pln_tdata[83]``
+(+9.0 ps), and ``s_axil_wvalid`` and ``s_axil_awvalid`` (-8.4 ps). Of the 54
+port checks over 5 ps, 48 were plane-write setups, three were handshake input
+setups and three were pixel inputs. The first two kinds have causes in the
+view session, not in the derated copies or the check.
+
+Plane writes
+~~~~~~~~~~~~
+
+The path to ``m_pln_tdata[107]`` at SS runs from
+``u_backend.u_scheduler.out_data[107]`` through the port gate ``_063644_``
+(NOR2x1, data on B) and the port buffer ``port_buffer8136``. Its clock
+arrival, clock-to-output, output delay and required time are the same in the
+flat block and at the top. The clock latency is inside the arc, and the view
+session with the derated copies gives the same arrival as the flat block to
+0.7 ps before any arc is disabled. Read at an ideal clock and 3 fF of load, the
+model's tables give its own session's arrivals within 0.9 ps at every output
+(2.6 ps at ``s_axil_rvalid``). Only the port buffer differs:
+
+.. code-block:: text
+
+   flat block
+                 50.65    0.34  415.47 v port_buffer8136/A (BUFx4_ASAP7_75t_R)
+     1    3.18   21.81   59.28  474.74 v port_buffer8136/Y (BUFx4_ASAP7_75t_R)
+   view session, release arcs disabled
+          23.32    0.34  400.02 v port_buffer8136/A (BUFx4_ASAP7_75t_R)
+   3.18   21.49   48.84  448.86 v port_buffer8136/Y (BUFx4_ASAP7_75t_R)
+
+Input A of the port gate is the core reset release, which reaches every
+plane-write gate and arrives with a slew of 113 to 151 ps. The timer gives a
+gate output the worst slew of all its inputs for late paths (50.6 ps here) and
+the least for early paths, whichever input the path comes through. The view
+session disables the arc from A before the model is written, so the model's
+data arcs read the data input's own slew (23.3 ps), and the buffer is 10.4 ps
+faster than in the block. Disabling the same arcs in the flat block moves the
+late arrivals at the plane-write ports by up to 10.5 ps and the early ones by
+up to 7.8 ps, both in the direction that shows more slack at the top than the
+block's sign-off gives. The release does not switch with the data, so the
+merged slew is the timer's own pessimism, but the block was signed off with it.
+
+Handshake inputs
+~~~~~~~~~~~~~~~~
+
+``s_axil_wvalid`` meets the block's own ``s_axil_wready`` output net at an
+AND2 (``_070093_``), and the same holds for ``awvalid`` with ``awready``,
+``arvalid`` with ``arready`` and ``rready`` with ``rvalid``. The model writer
+times the inputs with every output at the last point of its load axis
+(184.32 fF), and the larger slew of the output net then enters the input's
+path at that gate. The session gives the setup value of ``s_axil_wvalid``
+(rising) as 230.6 ps with the constraints' 3 fF on ``s_axil_wready`` and
+238.3 ps with 184.32 fF, and the model holds 238.3 ps. The model's setup
+values of these four inputs were 3.5 to 8.1 ps too large at SS, which is the
+safe side. Their hold values agreed, since early paths take the least slew.
+
+Fix
+~~~
+
+The view session now reads the slews at the input pins behind each
+plane-write gate and at the loads inside the block of every output net, early
+and late, rising and falling, before it disables the release arcs. It sets
+them on the same pins again with ``set_assigned_transition`` after the
+disables, so that the model writer neither loses the release input's slew nor
+moves the fed-back slews with its load axis. It keeps 279 pins (275 port
+buffers and the four handshake gates). The models in the after column were
+written by ``flow/views.tcl`` of commit 46729dd with this change, on the
+release layout:
+
+.. code-block:: text
+
+   before  1    3.18   21.54  455.46  465.45 v u_sfs/m_pln_tdata[107] (sfs)
+                                      192.70   slack (MET)
+   after   1    3.18   21.98  466.46  476.46 v u_sfs/m_pln_tdata[107] (sfs)
+                                      181.69   slack (MET)
+
+Against 182.9 ps in the flat block, ``m_pln_tdata[107]`` moves from +9.8 to
+-1.2 ps, and ``s_axil_wvalid`` from -8.4 to -0.8 ps. No other port than the
+plane writes and these four inputs moved by more than 0.05 ps.
+
+========================= ======= ======= ======= =======
+Widest port, top - flat   SS      SS      FF      FF
+                          before  after   before  after
+========================= ======= ======= ======= =======
+plane_outputs setup       +9.8    -1.7    +3.3    -1.4
+plane_outputs hold        +4.3    -1.1    +2.6    -0.5
+register_inputs setup     -8.4    -1.0    -2.5    -0.5
+pixel_inputs setup        -6.1    -6.1    -7.0    -7.0
+pixel_inputs hold         +5.9    +5.9    +6.3    +6.3
+Port checks over 5 ps     54      3       3       3
+========================= ======= ======= ======= =======
+
+Differences in ps at one port. Every other group stays as in the final check.
+The worst plane-write setup at the top is now 66.4 ps against 67.1 ps flat
+(+2.0 ps before). The check passes at both corners, and the self-test script,
+run on the new slow model, still fails each of its four damaged copies.
+
+Remaining differences
+~~~~~~~~~~~~~~~~~~~~~
+
+The widest port is now ``s_pix_tdata[156]`` (-6.1 ps setup and +5.9 ps hold at
+SS, -7.0 and +6.3 ps at FF), followed by ``s_pix_tdata[139]`` (-5.1, +4.6 at
+SS). With ideal inputs the model agrees with the flat block within 1 ps at
+these ports. The net from the pin of ``s_pix_tdata[156]`` to its first buffer
+holds 19.3 fF. The top's BUFx2 sees this as one lumped pin capacitance and
+takes 67.2 ps, against 58.7 ps in the flat block, where the wire's resistance
+shields part of the load. A Liberty pin holds no resistance, so this is left
+as it is. The hold difference is on the optimistic side, by up to 6.3 ps at FF.
+
+Not run
+~~~~~~~
+
+The changed view script was run by hand on a copy of the release layout, with
+the same commands as ``make views`` and ``make check-top``, but the make rules
+themselves were not run with it, and no other layout was tried. The figures in
+the sections above this one, and in the integration notes, still come from the
+release models.
