@@ -852,6 +852,14 @@ threshold register) on a fixed site and marks it fixed. A stage of more than 28 
 sub-columns, with bit i in sub-column i div 28 and row i mod 28. The placer puts the lane logic
 between the columns.
 
+Every lane is the same netlist, because synthesis builds the lane once. After global placement,
+the middle lane's cells are held inside its slice and legalized there, and their places are
+copied into every other slice, so each lane's logic stands on the same sites relative to its
+slice. From then on the lane's cells and the nets inside it are kept as they are. Repair may
+buffer the nets that enter or leave a lane, but never one inside it. Once the layout is routed,
+lane paths that fall short of their aim are made faster by threshold flavour, cell by cell
+alike in all lanes, which changes no footprint and no wire.
+
 Two results measure the slices on the routed design. Every scripted register is still on its
 site, and the worst setup slacks of the paths captured by each lane agree within 20 ps. To hold
 the second result, the E1 to E2 fan-out and the E6 to packer bus must keep more slack than the

@@ -50,3 +50,29 @@ proc dbu {microns} {
 proc microns {dbu} {
   expr {double($dbu) / [[ord::get_db_block] getDbUnitsPerMicron]}
 }
+
+# Keep the nets inside each lane
+# Repair may buffer a net that enters or leaves a lane, but none inside it, so
+# the lanes stay alike. A net is inside when every pin on it belongs to one
+# lane's cells.
+proc keep_lane_nets {stage} {
+  set kept 0
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] ne "SIGNAL" || [llength [$net getBTerms]]} {
+      continue
+    }
+    set lanes {}
+    foreach pin [$net getITerms] {
+      if {![regexp {g_lane\[(\d+)\]\.u_lane[./]} [string map {\\ {}} [[$pin getInst] getName]] -> lane]} {
+        set lanes {}
+        break
+      }
+      lappend lanes $lane
+    }
+    if {[llength $lanes] > 1 && [llength [lsort -unique $lanes]] == 1} {
+      $net setDoNotTouch 1
+      incr kept
+    }
+  }
+  puts "$stage: $kept nets inside the lanes kept as synthesized"
+}

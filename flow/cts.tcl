@@ -315,6 +315,19 @@ if {$covered != [llength $lanes]} {
 build_spine 0 [llength $lanes] $spine_fanouts
 puts [format "cts: lane spine of %d buffers at x %.3f um" $spine_count $spine_x]
 
+# Keep the lane registers as synthesized
+# Their clocks are now wired, and repair must not size one lane's registers
+# apart from the others.
+set kept_registers 0
+foreach inst [$block getInsts] {
+  set name [string map {\\ {}} [$inst getName]]
+  if {[regexp {g_lane\[\d+\]\.u_lane[./]} $name] && [[$inst getMaster] isSequential]} {
+    $inst setDoNotTouch 1
+    incr kept_registers
+  }
+}
+puts "cts: $kept_registers lane registers kept as synthesized"
+
 # Size the clock gates and move each to its registers
 # A gate with a weak output needs a deep tree of its own and so takes the
 # clock far ahead of every other sink, which costs its enable path that much
@@ -349,7 +362,7 @@ check_placement
 # spine and its leaves as they are, counting them by their delay.
 set kept_nets [concat [lrange $core_trunk 0 end-1] [lrange $reg_trunk 0 end-1]]
 foreach inst [$block getInsts] {
-  if {[string match lane_* [$inst getName]] || [string match *_trunk_* [$inst getName]]} {
+  if {[regexp {^lane_(leaf|spine)_} [$inst getName]] || [string match *_trunk_* [$inst getName]]} {
     set net [[$inst findITerm Y] getNet]
     if {[$net getName] ni [list $core_root $reg_root]} {
       lappend kept_nets [$net getName]
@@ -412,7 +425,7 @@ proc tree_nets {root} {
     set sample ""
     foreach pin [$net getITerms] {
       set inst [$pin getInst]
-      if {[$pin isOutputSignal] || [string match lane_* [$inst getName]]} {
+      if {[$pin isOutputSignal] || [regexp {^lane_(leaf|spine)_} [$inst getName]]} {
         continue
       }
       if {[string match BUF* [[$inst getMaster] getName]]} {
@@ -491,7 +504,7 @@ foreach pin $memory_pins {
 # stay as they are.
 set scripted {}
 foreach inst [$block getInsts] {
-  if {[regexp {^(lane_|memory_leaf_|clk_core_trunk_|clk_reg_trunk_)} [$inst getName]]} {
+  if {[regexp {^(lane_leaf_|lane_spine_|memory_leaf_|clk_core_trunk_|clk_reg_trunk_)} [$inst getName]]} {
     lappend scripted [$inst getName]
   }
 }
@@ -525,9 +538,10 @@ estimate_parasitics -placement
 report_clocks cts_tree
 report_timing_area cts_tree
 
-# Repair setup at the slow corner and hold at the fast corner
-# Hold is repaired in both modes, and SLVT is allowed from here on. Every
-# scripted clock cell, the padding included, stays as it is.
+# Repair setup at the slow corner
+# SLVT is allowed from here on. Every scripted clock cell, the padding
+# included, stays as it is. Hold waits for the routed wires: on placement
+# estimates it padded against skew that the routed tree no longer has.
 foreach inst [$block getInsts] {
   if {[string match clk_reg_pad_* [$inst getName]]} {
     lappend scripted [$inst getName]
@@ -538,7 +552,6 @@ unset_dont_use [get_lib_cells *_ASAP7_75t_SL]
 set_dont_use [get_lib_cells $dont_use_cells]
 repair_limits
 repair_timing -setup -repair_tns 100
-repair_timing -hold -hold_margin $hold_margin
 
 # Legalize
 detailed_placement

@@ -12,6 +12,48 @@ extract_corners eco_before
 report_clocks eco_before
 report_timing_area eco_before
 
+# Find the setup ends of every lane
+proc lane_ends {} {
+  set ends [dict create]
+  foreach inst [[ord::get_db_block] getInsts] {
+    set name [string map {\\ {}} [$inst getName]]
+    if {[regexp {g_lane\[(\d+)\]\.u_lane[./]} $name -> lane] && [[$inst getMaster] isSequential]} {
+      dict lappend ends $lane [sta::find_pin "[$inst getName]/D"]
+    }
+  }
+  return $ends
+}
+
+proc worst_end {pins} {
+  set worst ""
+  foreach pin $pins {
+    set slack [get_property $pin slack_max]
+    if {$worst eq "" || $slack < [lindex $worst 0]} {
+      set worst [list $slack $pin]
+    }
+  }
+  return $worst
+}
+
+# Report the lane agreement
+# Every lane holds the same cells on the same sites, so the lanes' worst
+# setup slacks agree without levelling. The spread is reported before and
+# after the repair.
+proc lane_spread {} {
+  set worst [dict map {lane pins} [lane_ends] { lindex [worst_end $pins] 0 }]
+  set low [tcl::mathfunc::min {*}[dict values $worst]]
+  set high [tcl::mathfunc::max {*}[dict values $worst]]
+  list $low $high [expr {$high - $low}]
+}
+
+set before_spread [lane_spread]
+puts [format "eco_before: lane worst setup slack %.1f to %.1f ps, spread %.1f ps" {*}$before_spread]
+
+# Speed the lanes on the extracted wires
+# The swaps keep every footprint and wire, so they come before the cells are
+# recorded as routed, and the repairs below see the lanes' final slack.
+speed_lanes eco $lane_setup_aim
+
 # Record the cells as routed
 set routed_cells [dict create]
 foreach inst [$block getInsts] {
@@ -28,7 +70,9 @@ center_port_leaves eco {}
 rule_trunks
 repair_limits
 repair_timing -setup -repair_tns 100 -setup_margin $eco_setup_margin
-repair_timing -hold -hold_margin $hold_margin
+unset_dont_use [get_lib_cells $eco_hold_cells]
+repair_timing -hold -hold_margin $hold_margin -setup_margin $eco_setup_margin
+set_dont_use [get_lib_cells $eco_hold_cells]
 
 # Place only the new, resized and moved cells
 # Every other cell is locked while these are legalized, so that the routed
@@ -88,95 +132,9 @@ if {$violations > 0} {
 }
 extract_corners eco
 
-# Find the setup ends of every lane
-proc lane_ends {} {
-  set ends [dict create]
-  foreach inst [[ord::get_db_block] getInsts] {
-    set name [string map {\\ {}} [$inst getName]]
-    if {[regexp {g_lane\[(\d+)\]\.u_lane[./]} $name -> lane] && [[$inst getMaster] isSequential]} {
-      dict lappend ends $lane [sta::find_pin "[$inst getName]/D"]
-    }
-  }
-  return $ends
-}
-
-proc worst_end {pins} {
-  set worst ""
-  foreach pin $pins {
-    set slack [get_property $pin slack_max]
-    if {$worst eq "" || $slack < [lindex $worst 0]} {
-      set worst [list $slack $pin]
-    }
-  }
-  return $worst
-}
-
-# Make the cells of a worst path SLVT
-# Registers keep their flavour, so that every slice keeps the same registers,
-# and a cell goes back to its own flavour if the hold slack through it falls
-# under the margin. Returns the count of cells made SLVT.
-proc speed_path {pin} {
-  global hold_margin
-  with_output_to_variable text {report_checks -to $pin -path_delay max -scenes slow -digits 1}
-  set swapped 0
-  foreach line [split $text "\n"] {
-    if {![regexp {^\s+[-0-9.]+\s+[-0-9.]+ [v^] (\S+)/(\S+) \((\S+)_ASAP7_75t_(L|R)\)$} $line -> name port cell flavour]} {
-      continue
-    }
-    set inst [[ord::get_db_block] findInst [string map {[ \\[ ] \\]} $name]]
-    set faster [[ord::get_db] findMaster ${cell}_ASAP7_75t_SL]
-    if {$inst eq "NULL" || $faster eq "NULL" || [[$inst getMaster] isSequential]} {
-      continue
-    }
-    set slower [$inst getMaster]
-    $inst swapMaster $faster
-    if {[get_property [sta::find_pin "[$inst getName]/$port"] slack_min] < $hold_margin} {
-      $inst swapMaster $slower
-      continue
-    }
-    incr swapped
-  }
-  return $swapped
-}
-
-# Level the lanes
-# Synthesis maps each lane's arithmetic on its own and repair sizes each
-# lane's cells apart, so the lanes' worst setup slacks drift apart. Every lane
-# whose worst slack lies more than lane_level_window below the best lane's has
-# the cells of its worst path made SLVT, path after path, until it is within
-# the window or no path has a cell left to change. Lanes share some cells, so
-# the best lane gains too, and the passes go on while they change anything.
-# A flavour keeps a cell's footprint and pins, so the wires stay as routed.
-set ends [lane_ends]
-set worst [dict map {lane pins} $ends { lindex [worst_end $pins] 0 }]
-set spread [expr {[tcl::mathfunc::max {*}[dict values $worst]] - [tcl::mathfunc::min {*}[dict values $worst]]}]
-set total 0
-for {set pass 0} {$pass < $lane_level_passes} {incr pass} {
-  set target [expr {[tcl::mathfunc::max {*}[dict values $worst]] - $lane_level_window}]
-  set swaps 0
-  dict for {lane pins} $ends {
-    for {set round 0} {$round < $lane_level_rounds} {incr round} {
-      lassign [worst_end $pins] slack pin
-      if {$slack >= $target} {
-        break
-      }
-      set swapped [speed_path $pin]
-      if {!$swapped} {
-        break
-      }
-      incr swaps $swapped
-    }
-  }
-  incr total $swaps
-  set worst [dict map {lane pins} $ends { lindex [worst_end $pins] 0 }]
-  if {!$swaps} {
-    break
-  }
-}
-set low [tcl::mathfunc::min {*}[dict values $worst]]
-set high [tcl::mathfunc::max {*}[dict values $worst]]
-puts [format "eco: lane worst setup slack %.1f to %.1f ps, spread %.1f ps (was %.1f ps) after %d cells made SLVT" \
-  $low $high [expr {$high - $low}] $spread $total]
+lassign [lane_spread] low high spread
+puts [format "eco: lane worst setup slack %.1f to %.1f ps, spread %.1f ps (%.1f ps before the repair)" \
+  $low $high $spread [lindex $before_spread 2]]
 save_stage eco
 
 # Report on the extracted wires

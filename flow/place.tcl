@@ -5,6 +5,10 @@ source flow/common.tcl
 
 open_stage stitch
 
+# Keep the nets inside each lane
+# Scan stitching has joined more pins to them since global placement.
+keep_lane_nets place
+
 # Repair slew, load and fan-out
 # scan_en is held by case analysis in the functional mode, and repair would
 # leave it as one net to every scan flop, so its port is buffered too.

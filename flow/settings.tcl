@@ -209,8 +209,29 @@ set balance_window 10
 set lane_spread_limit 5
 
 # Timing repair
-set hold_margin 10
+# Hold is repaired 2 ps past the uncertainty. The routed stages extract as
+# sign-off does, and the flow's last hold slack at FF equalled sign-off's to
+# 0.1 ps, so the margin only covers the few wires that the ECO routes again.
+set hold_margin 2
 set slvt_share_limit 0.35
+
+# Delay cells
+# Hold repair may use the kit's delay cells, which the bar on fractional
+# drives would also catch. One of them gives 15 to 38 ps at FF for the area of
+# a small buffer. The ECO's repair leaves out the fastest, which it stacked two
+# or three deep.
+set eco_hold_cells {HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
+
+# Input ports
+# The input port registers are repaired for hold at global route, where their
+# cells are placed and routed with the rest, and with 4 ps more in hand, since
+# the routed estimate read repaired ends up to a few ps better than the
+# extraction. Each port needs about 30 ps at FF. Held to the two slowest
+# delay cells, the repair took up to 216 ps of the coefficient ports' setup at
+# SS, where these cells are three times slower, so every delay cell and the
+# buffers stay open to it.
+set groute_hold_margin 6
+set port_hold_cells {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
 
 # Global route
 # Every signal layer keeps a quarter of its tracks for the detailed router,
@@ -223,17 +244,15 @@ set extraction_rules $platform_dir/rcx_patterns.rules
 set extraction_threads 4
 
 # ECO
-# Setup is repaired on the extracted wires with 10 ps in hand for the
-# difference between this extraction and the sign-off one.
-set eco_setup_margin 10
+# Setup is repaired on the extracted wires to 30 ps of slack, and hold repair
+# may not take a path below it. Sign-off's extraction read setup up to 4.1 ps
+# worse than this one, and the release keeps 25 ps of setup slack at SS.
+set eco_setup_margin 30
 
-# Lane levelling
-# The lanes' worst setup slacks must agree within 20 ps on the routed design.
-# The ECO judges them on the same extraction as sign-off and aims at 10 ps,
-# so that a rebuild keeps 5 ps or more in hand.
-set lane_level_window 10
-set lane_level_rounds 30
-set lane_level_passes 6
+# Lane speed
+# Repair leaves the lanes as synthesized. Once routed, lane paths short of this
+# slack at the slow corner are made faster by flavour, alike in every lane.
+set lane_setup_aim 40
 
 # Finish
 # Filler cells of every flavour close the gaps in the rows, so that each gap

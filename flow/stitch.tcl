@@ -4,6 +4,17 @@ source flow/settings.tcl
 source flow/common.tcl
 
 open_stage global_place
+
+# Free the kept nets while the chains are joined
+# The chains join scan inputs to nets that are kept as synthesized, and the
+# database refuses a new pin on a kept net. They are kept again before saving.
+set kept_nets {}
+foreach net [[ord::get_db_block] getNets] {
+  if {[$net isDoNotTouch]} {
+    $net setDoNotTouch 0
+    lappend kept_nets $net
+  }
+}
 set block [ord::get_db_block]
 set db [ord::get_db]
 set core [$block getCoreArea]
@@ -543,4 +554,7 @@ puts $channel [join $order_lines "\n"]
 close $channel
 puts "stitch: wrote $build_dir/scan_chains.txt and $build_dir/scan_order.txt"
 
+foreach net $kept_nets {
+  $net setDoNotTouch 1
+}
 save_stage stitch

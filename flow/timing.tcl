@@ -479,7 +479,7 @@ proc clock_driver {pin} {
     return ""
   }
   set inst [$driver getInst]
-  if {![string match BUF* [[$inst getMaster] getName]] || [regexp {^(lane_|memory_leaf_|clk_core_|clk_reg_)} [$inst getName]]} {
+  if {![string match BUF* [[$inst getMaster] getName]] || [regexp {^(lane_leaf_|lane_spine_|memory_leaf_|clk_core_|clk_reg_)} [$inst getName]]} {
     return ""
   }
   return $inst
@@ -562,4 +562,108 @@ proc run_hooks {step} {
   if {[file exists $hook]} {
     source $hook
   }
+}
+
+# Speed the lanes alike
+# The lanes are kept as synthesized, so timing repair leaves them alone. Where
+# a lane path misses the target at the slow corner, every cell of it that
+# belongs to the lane is made one flavour faster in all lanes at once, so that
+# the lanes stay copies of each other. RVT cells go to LVT first, and LVT cells
+# go to SLVT only where that is not enough. A flavour keeps a cell's footprint
+# and pins, so placement and wires stay as they are. A swap that takes the hold
+# slack at its output under the margin is undone.
+proc speed_lanes {stage target} {
+  set swaps 0
+  set rounds 0
+  foreach faster {{R L} {L SL}} {
+    lassign [speed_lanes_to $target $faster] more_rounds more_swaps
+    incr rounds $more_rounds
+    incr swaps $more_swaps
+  }
+  set worst [tcl::mathfunc::min {*}[lmap pin [lane_register_ends] { get_property $pin slack_max }]]
+  puts [format "%s: lanes sped alike in %d rounds, %d cells made faster, worst lane slack %.1f ps (aim %g ps)" \
+    $stage $rounds $swaps $worst $target]
+}
+
+proc lane_register_ends {} {
+  set ends {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[regexp {g_lane\[\d+\]\.u_lane[./]} [string map {\\ {}} [$inst getName]]] && [[$inst getMaster] isSequential]} {
+      lappend ends [sta::find_pin "[$inst getName]/D"]
+    }
+  }
+  return $ends
+}
+
+proc speed_lanes_to {target faster} {
+  global hold_margin
+  set block [ord::get_db_block]
+  set copies [dict create]
+  set ends {}
+  foreach inst [$block getInsts] {
+    set name [string map {\\ {}} [$inst getName]]
+    if {[regexp {g_lane\[\d+\]\.u_lane([./].*)$} $name -> local]} {
+      dict lappend copies $local $inst
+      if {[[$inst getMaster] isSequential]} {
+        lappend ends [sta::find_pin "[$inst getName]/D"]
+      }
+    }
+  }
+  set swaps 0
+  set rounds 0
+  set tried [dict create]
+  while {$rounds < 400 && [llength $ends]} {
+    set worst ""
+    foreach pin $ends {
+      set slack [get_property $pin slack_max]
+      if {$worst eq "" || $slack < [lindex $worst 0]} {
+        set worst [list $slack $pin]
+      }
+    }
+    lassign $worst slack pin
+    if {$slack >= $target} {
+      break
+    }
+    incr rounds
+    with_output_to_variable text {report_checks -to $pin -path_delay max -scenes slow -digits 1}
+    set changed 0
+    foreach line [split $text "\n"] {
+      if {![regexp {^\s+[-0-9.]+\s+[-0-9.]+ [v^] (\S+)/(\S+) \((\S+)_ASAP7_75t_(L|R|SL)\)$} $line -> name port cell flavour]} {
+        continue
+      }
+      if {![regexp {g_lane\[\d+\]\.u_lane([./].*)$} [string map {\\ {}} $name] -> local] || [dict exists $tried $local]} {
+        continue
+      }
+      if {![dict exists $faster $flavour]} {
+        continue
+      }
+      set master [[ord::get_db] findMaster ${cell}_ASAP7_75t_[dict get $faster $flavour]]
+      if {$master eq "NULL"} {
+        continue
+      }
+      set before {}
+      foreach copy [dict get $copies $local] {
+        lappend before [$copy getMaster]
+        $copy setDoNotTouch 0
+        $copy swapMaster $master
+        $copy setDoNotTouch 1
+      }
+      set output [sta::find_pin "$name/$port"]
+      if {[get_property $output slack_min] < $hold_margin} {
+        foreach copy [dict get $copies $local] old $before {
+          $copy setDoNotTouch 0
+          $copy swapMaster $old
+          $copy setDoNotTouch 1
+        }
+        dict set tried $local 1
+        continue
+      }
+      incr changed
+      incr swaps [llength [dict get $copies $local]]
+    }
+    if {!$changed} {
+      set ends [lsearch -all -inline -not -exact $ends $pin]
+    }
+  }
+  list $rounds $swaps
 }
