@@ -351,7 +351,7 @@ ci-signoff:
 ci-checks: gds
 	$(MAKE) bench-wrap check-flow check-flow-selftest check-floorplan check-floorplan-selftest \
 		scan-sim scan-sim-selftest check-slvt check-slvt-selftest check-slices equiv \
-		derate-views-selftest views check-top
+		derate-views-selftest power-classes-selftest views check-top
 
 ci-early: $(BUILD)/placed.odb
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) --early $(BUILD)/placed.def -j 8
