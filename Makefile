@@ -385,7 +385,7 @@ own-checks:
 # Power by cell class
 # ---------------------------------------------------------------------------
 
-.PHONY: power-classes power-classes-selftest
+.PHONY: power-classes power-classes-selftest hold-classes
 
 # Power by cell class from the sign-off run's power table
 power-classes:
@@ -409,3 +409,7 @@ power-classes-selftest:
 			|| { echo "power-classes-selftest: FAIL no FAIL line for $$case"; exit 1; }; \
 		grep "^power_classes: FAIL" build/power_classes_case.log | sed 's/^/  /'; \
 	done; echo "power-classes-selftest: every damaged table failed"
+
+# Hold cells of the final layout by the class of the pins they serve
+hold-classes: $(BUILD)/final.def
+	python3 scripts/hold_classes.py $(BUILD)/final.def

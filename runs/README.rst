@@ -10,8 +10,10 @@ that the stage does not have. Each record in this folder gives the failing paths
 lines, the diagnosis, the fix and the figures before and after.
 
 The RTL was frozen at commit ce29826, after the first full flow to GDS, with the outline fixed
-at a core of 380.16 x 190.08 um. Its one change since, at commit 06505c0, checks ``tlast`` on
+at a core of 380.16 x 190.08 um. Two changes came since. Commit 06505c0 checks ``tlast`` on
 the beat that a mid-row frame start splits, for the failing test of ``bench_framing_wrap.rst``.
+Commit 7e1295c puts the lane array behind one clock gate, for the power that its registers
+took while they held.
 
 .. list-table::
    :header-rows: 1

@@ -219,3 +219,73 @@ so their routed hold, the lane spread and their DRC are not known. The memory
 figures rest on the kit's typical-only views and are estimates. The class of
 each buffer comes from the worst early path through the pin it serves, which
 may differ from the path that the repair saw when it put the buffer in.
+
+Release 1.1
+-----------
+
+Release 1.1 takes the causes above at their source. The figures in this section come from the
+build that recorded the release's sign-off figures (``make signoff SIGNOFF_ARGS=--record`` on a
+clean clone of commit 4d78107 with an empty build folder), counted by ``make hold-classes``,
+which follows each hold cell through the logic after it to the register and memory pins it
+serves. Release 1.0's layout is counted the same way for comparison, so its classes differ a
+little from the table above, which followed the worst early path instead.
+
+* The margin past the specification's 10 ps of hold uncertainty is 2 ps. The routed stages
+  extract the layout as sign-off does, and in release 1.0 the flow's last hold slack at FF
+  (10.1 ps) equalled sign-off's to 0.01 ps, so the margin covers only the wires that the ECO
+  routes again after its repair. The flow's last hold slack at FF is 2.1 ps.
+* The clock tree stage no longer repairs hold on placement estimates. Its setup repair still
+  puts in 241 cells for the ends that it would otherwise break.
+* The input port registers are repaired at global route, where their cells are placed and
+  routed with the rest, with 6 ps in hand. Left to the ECO, with every routed cell locked, they
+  crowded the west edge and their detoured wires took the worst port path to -11 ps of setup
+  at SS (run E in ``lanes_alike.rst``).
+* Every other end is repaired once, in the ECO, on the extracted wires, with the kit's delay
+  cells HB2 to HB4 let in. With HB1 let in too, the repair stacked it two and three deep.
+* Hold repair may not take a path below 30 ps of setup, the ECO's setup margin.
+
+=================== ============ ============ =================================================
+Stage               Release 1.0  Release 1.1  Cells in 1.1
+=================== ============ ============ =================================================
+Clock tree          10,895       241          within the setup repair
+Global route        4,103        2,450        2,361 at the input ports, 89 within setup repair
+ECO                 3,673        6,272        every other end, on the extracted wires
+In final.v          19,302       8,963
+=================== ============ ============ =================================================
+
+=========================== ============ ============
+Class                       Release 1.0  Release 1.1
+=========================== ============ ============
+Scan hops                   7,644        3,132
+Input port registers        3,717        2,388
+Plane memory data           2,303        2,195
+Coefficient memory data     1,024        535
+Several classes             3,098        458
+Lane inputs                 598          20
+Other classes               918          235
+All                         19,302       8,963
+=========================== ============ ============
+
+What remains, and why:
+
+* **Scan hops (3,132).** A hop joins QN to SI with no logic between, so its hold slack is the
+  clock-to-output less the SI hold time, the uncertainty and the skew between the two flops. On
+  the final wires most hops lie within a few ps of the 2 ps margin, and one HB1 or HB2 mends
+  one. The shift mode and the functional mode both time SI, so neither can be left out.
+* **Input port registers (2,388).** The specification's budget puts the least input delay at
+  0 ps from the clock's mean arrival, and the port register is clocked at about that mean, so
+  each input path needs about 30 ps at FF beyond its port buffer whatever the layout. That
+  comes from the constraints, not from the layout, and takes about two cells a port.
+* **Plane memory data (2,195).** The kit's memory view asks 50 ps of hold, and sign-off adds
+  10%. The packers launch into the plane memories with about 40 ps of clock-to-output and
+  little logic, so each data input takes one cell.
+* **Coefficient memory data (535).** The same cause. Leading the four banks' clocks by 15 ps
+  was tried and not kept: the register tree has no net 40 ps or more ahead of the mean near the
+  banks, and in a trial run the nearest such net put them 20 to 45 ps late instead.
+* **Several classes (458).** Cells that serve pins of more than one class, mostly scan hops
+  beside functional loads.
+* **Lane inputs (20).** Nets into the lanes. Nothing inside a lane takes a hold cell, because
+  repair keeps to the lanes' boundaries.
+
+Not checked: the classes count the pins that a cell serves, not the path that the repair saw
+when it put the cell in.
