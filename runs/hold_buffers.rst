@@ -247,11 +247,16 @@ little from the table above, which followed the worst early path instead.
 =================== ============ ============ =================================================
 Stage               Release 1.0  Release 1.1  Cells in 1.1
 =================== ============ ============ =================================================
-Clock tree          10,895       241          within the setup repair
-Global route        4,103        2,450        2,361 at the input ports, 89 within setup repair
-ECO                 3,673        6,272        every other end, on the extracted wires
+Clock tree          11,066       241          within the setup repair
+Global route        4,479        2,450        2,361 at the input ports, 89 within setup repair
+ECO                 3,645        6,272        every other end, on the extracted wires
+Stage logs          19,190       8,963
 In final.v          19,302       8,963
 =================== ============ ============ =================================================
+
+The stage figures are the sums of the repair's own counts in each stage's log. In release 1.0
+they fall 112 short of the cells named ``hold`` in its ``final.v``, a gap that was not traced.
+In release 1.1 they agree.
 
 =========================== ============ ============
 Class                       Release 1.0  Release 1.1
