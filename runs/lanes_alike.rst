@@ -38,7 +38,14 @@ A: lane built once, 1.0 flow and levelling       56.7      9.9       88.7      3
 B: lanes copied and kept from detailed place     12.4      10.8      -10.2     -10.2    4.3%
 E: lanes sped alike after routing                11.4      20.3      42.3      -13.4    5.1%
 H: lane nets kept from global placement on       10.3      8.1       46.0      32.2     3.1%
+Record build of commit 4d78107                   11.2      6.8       43.8      31.1     3.1%
 ================================================ ========= ========= ========= ======== =======
+
+The last row is the clean build that recorded the release's sign-off figures, with the hold
+repair of ``hold_buffers.rst`` in place. In its final layout, on the flow's extraction at SS,
+the mean clock arrival of each lane's 133 registers lies between 323.2 and 324.8 ps, 1.6 ps
+apart across the 24 lanes, and every lane holds the same 732 cells in the same flavours on the
+same sites relative to its slice.
 
 Run A showed that one netlist alone does not make the lanes agree: placement and repair still
 treated each lane apart, and the spread before the ECO (56.7 ps) was wider than in release 1.0.
