@@ -151,3 +151,24 @@ unchanged, and the twelfth run is still free. The four-state simulator ran the
 four reset runs, ``test=registers``, ``test=frames`` and ``test=framing``,
 which pass. The other three runs were not run in it, and gate-level simulation
 was not run for this change.
+
+Release 1.1
+-----------
+
+The release 1.1 sign-off (``make signoff SIGNOFF_ARGS=--record`` on a clean clone of commit
+4d78107) drew a new set after the lane clock gate came into ``sfs``. It caught 26 of the 30
+mutants over all modules, the least that the bar allows, and 20 of the 20 in control logic.
+Survivors 1, 17 and 25 are survivors 1, 16 and 23 above under new numbers. Survivor 14 is new::
+
+  note: survivor 14 (all): rtl/sfs.sv:176: lane_cycle_in_flight[2] stuck at 1 in '|lane_cycle_in_flight', in the logic of lane_clock_enable (Yosys's $reduce_or, pin A, bit 0 of 5)
+
+It holds the lane clock gate open in every cycle, which is the ungated array of release 1.0.
+The array then reloads its registers with bubbles while no lane-cycle is in flight, and its
+valid flags shift zeros, so no output of the array that a reader takes with ``e6_valid``
+changes, and no port changes. Only the power does. Planted by hand in a scratch copy of the
+RTL, it passed all twelve bench runs in Verilator. The sign-off's own proof, which replaces a
+mutant that changes no output, gave no answer on it within its time limit. No port-level
+test can catch it, and the bench, which is locked and may not reach inside the design, was not
+changed. It is listed here as a weakness of the draw, not of the bench. The assertion
+``lane_gate_closed`` in ``sfs`` checks the other direction (no valid lane-cycle behind a
+closed gate), and the mutants run reads the RTL without assertions.
