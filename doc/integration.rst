@@ -498,50 +498,86 @@ and other logic its combinational power of 14.06 mW.
 
 .. list-table:: Power on the workload at TT by class
    :header-rows: 1
-   :widths: 46 27 27
+   :widths: 36 16 16 16 16
 
    * - Class
      - Release 1.0, cells
      - Release 1.0, mW
+     - Release 1.1, cells
+     - Release 1.1, mW
    * - Lane registers
      - 3,192
      - 6.37
+     - 3,192
+     - 3.99
    * - Other registers and lockup latches
      - 15,751
      - 14.82
+     - 15,756
+     - 14.58
    * - Clock buffers and leaves
      - 939
      - 8.45
+     - 972
+     - 7.68
    * - Clock gates
      - 38
      - 0.07
+     - 39
+     - 0.08
    * - Hold buffers
      - 19,302
      - 3.38
+     - 8,963
+     - 1.56
    * - Port buffers
      - 1,295
+     - 0.51
+     - 1,330
      - 0.51
    * - Other logic
      - 43,333
      - 10.17
+     - 43,270
+     - 9.35
    * - Fill and taps
      - 734,948
+     - 0.00
+     - 770,187
      - 0.00
    * - Standard cells
      - 818,798
      - 43.78
+     - 843,709
+     - 37.76
    * - Memories, Liberty
+     - 14
+     - 52.98
      - 14
      - 52.98
    * - Instance table
      - 818,812
      - 96.76
+     - 843,723
+     - 90.74
    * - Memories, ``power.macro_mw``
+     - 14
+     - 36.00
      - 14
      - 36.00
    * - Sign-off figure
      -
      - 132.76
+     -
+     - 126.74
+
+In release 1.1 the standard cells take 6.0 mW (13.7%) less. The lane registers and their leaves
+stand behind one clock gate that is open only while a lane-cycle is in flight, which takes
+2.4 mW off the lane registers and 0.8 mW off the clock buffers, and hold repair puts in less
+than half the cells (1.8 mW). Other logic is 0.8 mW lower, which was not split further,
+since the lanes' logic cells of release 1.0 carry no lane name. The 1.1 figures come from the sign-off run that recorded release 1.1's figures
+(``make signoff SIGNOFF_ARGS=--record`` on commit 4d78107), whose layout the release run
+rebuilt.
 
 Scan
 ====

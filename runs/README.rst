@@ -6,8 +6,10 @@ there. Setup slack is at SS with 5% OCV and 25 ps of uncertainty, hold at FF wit
 to the clock tree stage the clocks are ideal and the wires are placement estimates; from the
 clock tree on, clocks are propagated; after detailed routing the wires are extracted. Area is
 the placed standard-cell area with the 14 memories added (33,548 um2). A dash marks a figure
-that the stage does not have. Each record in this folder gives the failing paths or report
-lines, the diagnosis, the fix and the figures before and after.
+that the stage does not have. A commit of "trial" marks a run of scripts that were changed in
+the working tree and not committed as they stood; its record says what they held. Each record
+in this folder gives the failing paths or report lines, the diagnosis, the fix and the figures
+before and after.
 
 The RTL was frozen at commit ce29826, after the first full flow to GDS, with the outline fixed
 at a core of 380.16 x 190.08 um. Two changes came since. Commit 06505c0 checks ``tlast`` on
@@ -255,3 +257,48 @@ took while they held.
      - 0
      - 46,718
      - 39d28b1
+   * - Lane built once, lane clock gate, release 1.0's flow (``lanes_alike.rst``, run A)
+     - final
+     - +37.2
+     - 0
+     - +11.4
+     - 0
+     - 0
+     - 47,044
+     - d652724
+   * - Lanes copied and kept from detailed placement, hold at global route (``lanes_alike.rst``, run B)
+     - final
+     - -10.2
+     - -142.9
+     - +2.8
+     - 0
+     - 0
+     - 46,236
+     - trial
+   * - Lanes sped alike, hold in the ECO alone (``lanes_alike.rst``, run E; ``hold_buffers.rst``)
+     - final
+     - -13.4
+     - -13.4
+     - +2.9
+     - 0
+     - 0
+     - 46,020
+     - trial
+   * - Lane nets kept from global placement (``lanes_alike.rst``, run H)
+     - final
+     - +32.2
+     - 0
+     - +2.4
+     - 0
+     - 0
+     - 45,971
+     - trial
+   * - Release 1.1 record, SIGNOFF PASS (``hold_buffers.rst``, ``lanes_alike.rst``)
+     - sign-off
+     - +30.6
+     - 0
+     - +2.1
+     - 0
+     - 0
+     - 45,983
+     - 4d78107
