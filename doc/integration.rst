@@ -575,9 +575,9 @@ In release 1.1 the standard cells take 6.0 mW (13.7%) less. The lane registers a
 stand behind one clock gate that is open only while a lane-cycle is in flight, which takes
 2.4 mW off the lane registers and 0.8 mW off the clock buffers, and hold repair puts in less
 than half the cells (1.8 mW). Other logic is 0.8 mW lower, which was not split further,
-since the lanes' logic cells of release 1.0 carry no lane name. The 1.1 figures come from the sign-off run that recorded release 1.1's figures
-(``make signoff SIGNOFF_ARGS=--record`` on commit 4d78107), whose layout the release run
-rebuilt.
+since the lanes' logic cells of release 1.0 carry no lane name. The 1.1 figures come
+from the release run of version 1.1 (``runs/release_1_1.rst``), whose power table and report
+equal those of the run that recorded its figures.
 
 Scan
 ====
@@ -622,24 +622,22 @@ through every chain.
 Hold buffers
 ============
 
-About a quarter of the block's placed cells are hold buffers, nearly all BUFx2 and BUFx4 in
-RVT. The record of hold buffers by endpoint class (``runs/hold_buffers.rst``) traces them to
-four causes.
+About an eighth of the block's placed cells are hold cells: the kit's delay cells HB1 to HB4
+and BUFx2 in RVT. The record of hold buffers by endpoint class (``runs/hold_buffers.rst``)
+traces them to three causes that the layout cannot remove.
 
 * The kit's memory views ask 50 ps of hold on every input, and sign-off adds 10%. The
   registers that launch into the memories have a short clock-to-output and little logic after
   it.
 * The input ports have a minimum delay of 0 ps from the mean clock arrival, so a path from a pin
-  through its port buffer arrives too early for the hold margin. This follows from the port
+  through its port buffer arrives about 30 ps too early at FF. This follows from the port
   budgets, not from the layout.
 * A scan hop joins one flop's QN to the next flop's SI with no logic between.
-* Most buffers go in at the clock tree stage, on placement estimates of the wires. The routed
-  tree is faster at FF, so many endpoints end well past the margin.
 
-If your paths into the block have a known minimum delay above 0 ps, a rebuild with that
-minimum in the constraints should need fewer buffers at the input port registers. This was
-not run. The record also lists recoveries that were tried through global route and not yet
-taken.
+The flow repairs hold to 2 ps past the 10 ps uncertainty, the input ports at global route and
+every other end once on the extracted wires of the ECO. If your paths into the block have a
+known minimum delay above 0 ps, a rebuild with that minimum in the constraints should need
+fewer cells at the input port registers. This was not run.
 
 Timing at the top
 =================
@@ -661,9 +659,9 @@ early copies of the corner's libraries and parasitics, scaled by those factors
   slews of the early and late clock paths differ as well.
 * Every boundary path then reads the flat block's slack without its clock reconvergence
   credit. The block's own timing takes credit for the tree that its reference register shares
-  with the register at the other end of a path, which no neighbour shares: up to 31.3 ps on the
-  outputs at SS, none on the inputs. The least slack at the top is 35.5 ps of setup (coefficient
-  inputs, SS) and 13.9 ps of hold (register inputs, FF).
+  with the register at the other end of a path, which no neighbour shares: up to 31.6 ps on the
+  outputs at SS, none on the inputs. The least slack at the top is 29.4 ps of setup
+  (``m_pln_tready``, SS) and 6.8 ps of hold (register inputs, FF).
 * The models leave out the core reset's release into the plane-write gates, which the block
   times over two cycles from ``u_core_reset.release_stage[1]`` and signs off itself, so you need
   no exception for it. The functional constraints' false path to ``scan_out`` is left out as
@@ -671,18 +669,20 @@ early copies of the corner's libraries and parasitics, scaled by those factors
 
 ``make check-top`` times a small top around the block from its abstract and models, at SS and
 FF, against the flat block timed without the credit, and fails where any port differs by more
-than 10 ps. In the release run it passed: every group's worst port within 1.7 ps, and
-9.8 ps at the widest single port (``m_pln_tdata[107]``, setup at SS); the timing record of the
-models at a top (``runs/top_timing.rst``) gives the tables. Its self-test sees it fail on four
+than 10 ps. In the release run it passed: every group's worst port within 1.6 ps, and
+4.1 ps at the widest single port (a pixel input, setup at SS), which comes from the lumped load
+of the port net that a Liberty pin cannot carry; the timing record of the models at a top
+(``runs/top_timing.rst``) gives the tables and traces release 1.0's widest port, 9.8 ps at
+``m_pln_tdata[107]``, to the view session, which now keeps the block's slews. Its self-test sees it fail on four
 damaged models.
 
 Figures of the release run
 ==========================
 
-Every figure below comes from the release run of version 1.0 (``runs/release_1_0.rst``), a
-clean build of commit 39d28b1 that gave SIGNOFF PASS under the release bars. The source column
+Every figure below comes from the release run of version 1.1 (``runs/release_1_1.rst``), a
+clean build of commit 4c75ffb that gave SIGNOFF PASS under the release bars. The source column
 names the report of that build that the figure was read from. The release layout is the
-closing run's bit for bit, and so are these figures. Figures marked as estimates rest on the
+record build's bit for bit, and so are these figures. Figures marked as estimates rest on the
 typical-only memory views.
 
 .. list-table:: Clock trees, functional mode and scan shift alike
@@ -698,31 +698,31 @@ typical-only memory views.
      - Source
    * - ``clk_core``
      - SS
-     - 18,841
-     - 274.5 to 317.9 ps
-     - 294.8 ps
-     - 43.4 ps
+     - 18,846
+     - 282.6 to 317.5 ps
+     - 302.5 ps
+     - 34.8 ps
      - finish stage log
    * - ``clk_core``
      - FF
-     - 18,841
-     - 184.8 to 222.7 ps
-     - 203.9 ps
-     - 37.9 ps
+     - 18,846
+     - 199.5 to 227.1 ps
+     - 212.2 ps
+     - 27.5 ps
      - finish stage log
    * - ``clk_reg``
      - SS
      - 116
-     - 285.4 to 288.9 ps
-     - 288.4 ps
-     - 3.5 ps
+     - 290.5 to 293.7 ps
+     - 293.0 ps
+     - 3.2 ps
      - finish stage log
    * - ``clk_reg``
      - FF
      - 116
-     - 195.1 to 197.8 ps
-     - 196.9 ps
-     - 2.7 ps
+     - 200.8 to 203.1 ps
+     - 202.3 ps
+     - 2.2 ps
      - finish stage log
 
 .. list-table:: Other figures
@@ -733,57 +733,58 @@ typical-only memory views.
      - Value
      - Source
    * - ``clk_reg`` mean against the 73 ``clk_core`` registers beside the register file
-     - +0.7 ps at SS (288.4 against 287.7 ps), +2.8 ps at FF (196.9 against 194.1 ps), window
+     - +2.5 ps at SS (293.0 against 290.4 ps), -2.4 ps at FF (202.3 against 204.7 ps), window
        10 ps
      - finish stage log
    * - ``clk_core`` port registers (1,313), farthest from the mean
-     - -10.0 ps at SS, -13.7 ps at FF, window 20 ps
+     - +10.1 ps at SS, +8.1 ps at FF, window 20 ps
      - finish stage log
    * - ``clk_reg`` port registers (113), farthest from the mean
-     - -0.6 ps at SS, -1.1 ps at FF, window 20 ps
+     - -0.8 ps at SS, +0.8 ps at FF, window 20 ps
      - finish stage log
    * - Port registers from the mean, sign-off
-     - 10.1 ps at SS and 13.7 ps at FF on ``clk_core`` (at most 37.0 ps), 1.1 ps at FF on
+     - 10.1 ps at SS and 8.1 ps at FF on ``clk_core`` (at most 37.0 ps), 0.9 ps at FF on
        ``clk_reg`` (at most 74.1 ps)
      - sign-off report, clocks
    * - Reference register of the port budgets, ``clk_core``, early to late arrival
-     - 272.5 to 317.1 ps at SS (mean of the registers 294.8 ps), 189.6 to 218.3 ps at FF (mean
-       203.9 ps)
+     - 279.5 to 325.4 ps at SS (mean of the registers 302.5 ps), 198.0 to 226.4 ps at FF (mean
+       212.2 ps)
      - check-top flat session
    * - Reference register of the port budgets, ``clk_reg``, early to late arrival
-     - 269.2 to 307.7 ps at SS (mean 288.4 ps), 184.4 to 209.4 ps at FF (mean 196.9 ps)
+     - 273.9 to 312.1 ps at SS (mean 293.0 ps), 189.6 to 214.9 ps at FF (mean 202.3 ps)
      - check-top flat session
    * - Least boundary slack at a top through the models
-     - 35.5 ps setup (coefficient inputs, SS), 13.9 ps hold (register inputs, FF); the block's
-       own figures less its clock reconvergence credit of up to 31.3 ps at the outputs
+     - 29.4 ps setup (``m_pln_tready``, SS), 6.8 ps hold (register inputs, FF); the block's
+       own figures less its clock reconvergence credit of up to 31.6 ps at the outputs
      - check-top log
    * - Clock slew, worst pin at TT
-     - 39.0 ps (at most 60 ps)
+     - 38.3 ps (at most 60 ps)
      - sign-off report, clocks
    * - Worst setup slack, SS, functional mode
-     - +36.8 ps, from ``s_coef_tdata[259]`` into its port register
+     - +30.6 ps, from ``m_pln_tready`` into the enable of the output clock gate
      - sign-off report, slack
    * - Worst hold slack, FF, both modes
-     - +10.1 ps, a scan hop in the pixel gearbox
+     - +2.1 ps, a scan hop in the pixel gearbox
      - sign-off report, slack
    * - Static IR drop, VDD
-     - 1.80% (12.6 mV of 0.7 V), estimate
+     - 1.88% (13.2 mV of 0.7 V), estimate
      - sign-off report, ir
    * - Static IR drop, VSS
-     - 1.86% (13.0 mV of 0.7 V), estimate
+     - 1.67% (11.7 mV of 0.7 V), estimate
      - sign-off report, ir
    * - Power on the workload, TT
-     - 132.8 mW, estimate
+     - 126.7 mW, estimate
      - sign-off report, power
    * - Cycles per row, sink at one beat in two cycles
      - 2,289 (goal at most 2,500)
      - sign-off report, bench
    * - Scan chains
-     - 16 chains, 9 of 1,184 and 7 of 1,183 flops (18,937), 2 lockup latches
+     - 16 chains, 14 of 1,184 and 2 of 1,183 flops (18,942), 2 lockup latches
      - stitch stage log
    * - Hold buffers in ``final.v``
-     - 19,302 of 83,850 placed cells (12,768 BUFx2 RVT, 6,531 BUFx4 RVT, 3 BUFx2 LVT)
+     - 8,963 of 73,522 placed cells (3,177 BUFx2, 95 BUFx4, 1,083 HB1xp67, 3,056 HB2xp67,
+       1,185 HB3xp67 and 366 HB4xp67 in RVT, 1 BUFx2 in LVT)
      - count of the instances named ``hold`` and a number in ``final.v``
    * - Cells
-     - 57,405 synthesized, 83,850 placed
+     - 58,339 synthesized, 73,522 placed
      - sign-off report, figures

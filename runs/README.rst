@@ -302,3 +302,12 @@ took while they held.
      - 0
      - 45,983
      - 4d78107
+   * - Release 1.1, SIGNOFF PASS with the release bars, layout as the record build's (``release_1_1.rst``)
+     - sign-off
+     - +30.6
+     - 0
+     - +2.1
+     - 0
+     - 0
+     - 45,983
+     - 4c75ffb
