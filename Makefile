@@ -413,3 +413,9 @@ power-classes-selftest:
 # Hold cells of the final layout by the class of the pins they serve
 hold-classes: $(BUILD)/final.def
 	python3 scripts/hold_classes.py $(BUILD)/final.def
+
+# ---------------------------------------------------------------------------
+# Further targets, one file a subject
+# ---------------------------------------------------------------------------
+
+include $(sort $(wildcard mk/*.mk))

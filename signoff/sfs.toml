@@ -1,12 +1,17 @@
 # Shungite-SFS sign-off configuration
 
 include = "signoff/sfs.limits.toml"
+design = "$design"
+
+# A metal-only ECO is judged with its own design list and build folder (-D)
+[vars]
 design = "design.json"
+build = "build/flow"
 
 [files]
-synth = "build/flow/synth.v"
-def = "build/flow/final.def"
-gds = "build/flow/final.gds"
+synth = "$build/synth.v"
+def = "$build/final.def"
+gds = "$build/final.gds"
 
 # operating modes
 [[mode]]
