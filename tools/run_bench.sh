@@ -7,7 +7,10 @@ root=$(cd "$(dirname "$0")/.." && pwd)
 cd "$root"
 
 simulator=verilator
-only=""
+only=()
+work=""
+design_root=""
+added=""
 extra_run=""
 defines=""
 jobs=2
@@ -15,19 +18,25 @@ build_only=0
 while [ $# -gt 0 ]; do
   case "$1" in
     --simulator) simulator=$2; shift 2 ;;
-    --only) only=$2; shift 2 ;;
+    --only) only+=("$2"); shift 2 ;;
+    --work) work=$2; shift 2 ;;
+    --design-root) design_root=$2; shift 2 ;;
+    --add) added="$added $2"; shift 2 ;;
     --run) extra_run=$2; shift 2 ;;
     --define) defines="$defines $2"; shift 2 ;;
     --jobs) jobs=$2; shift 2 ;;
     --build-only) build_only=1; shift ;;
-    *) echo "usage: $0 [--simulator verilator|poppy] [--only NAME] [--run PLUSARGS] [--define NAME] [--jobs N] [--build-only]"; exit 2 ;;
+    *) echo "usage: $0 [--simulator verilator|poppy] [--only NAME] [--run PLUSARGS] [--define NAME] [--jobs N] [--build-only]"
+       echo "       [--work DIR] [--design-root DIR] [--add FILE]"; exit 2 ;;
   esac
 done
 
 period_ns=0.7407
-work=build/bench/$simulator
-if [ -n "$defines" ]; then
-  work=build/bench/${simulator}$(echo $defines | tr ' ' '_' | tr 'A-Z' 'a-z' | sed 's/^/_/')
+if [ -z "$work" ]; then
+  work=build/bench/$simulator
+  if [ -n "$defines" ]; then
+    work=build/bench/${simulator}$(echo $defines | tr ' ' '_' | tr 'A-Z' 'a-z' | sed 's/^/_/')
+  fi
 fi
 mkdir -p "$work"
 
@@ -43,8 +52,12 @@ if [ ${#runs[@]} -eq 0 ]; then
   exit 1
 fi
 
-# Sources: the design's own list, the macro models and the bench
+# Sources: the design's own list, the macro models and the bench, then any
+# added monitors; a changed copy of the design can stand under another root
 rtl_files=$(python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+if [ -n "$design_root" ]; then
+  rtl_files=$(for file in $rtl_files; do echo "$design_root/$file"; done)
+fi
 bench_files=$(python3 -c 'import json; print(" ".join(json.load(open("design.json"))["bench"]["files"]))')
 if [ -z "$rtl_files" ] || [ -z "$bench_files" ]; then
   echo "cannot read the file lists from design.json"
@@ -58,7 +71,7 @@ if ! grep -qs "module ICGx1_ASAP7_75t_R" tb/models/*.sv tb/models/*.v; then
 fi
 
 model_files=$(ls tb/models/*.sv)
-printf '%s\n' $rtl_files $model_files $bench_files > "$work/files.f"
+printf '%s\n' $rtl_files $model_files $bench_files $added > "$work/files.f"
 
 echo "building the bench with $simulator"
 start=$(date +%s)
@@ -100,8 +113,12 @@ failed=0
 total_start=$(date +%s.%N)
 for entry in "${runs[@]}"; do
   name=$(echo "$entry" | sed -e 's/+verilator+[^ ]*//g' -e 's/^+//' -e 's/ *+/,/g' -e 's/ *$//')
-  if [ -n "$only" ] && [[ "$name" != *"$only"* ]]; then
-    continue
+  if [ ${#only[@]} -gt 0 ]; then
+    selected=0
+    for pattern in "${only[@]}"; do
+      [[ "$name" == *"$pattern"* ]] && selected=1
+    done
+    [ $selected -eq 1 ] || continue
   fi
   log="$work/${name//[=,]/_}.log"
   echo "run $name"
@@ -118,16 +135,17 @@ for entry in "${runs[@]}"; do
   esac
   code=$?
   seconds=$(echo "$(date +%s.%N) - $run_start" | bc)
-  last=$(grep -av "^- \|^ *$" "$log" | tail -1)
-  if [ $code -eq 0 ] && [ "$last" = "BENCH PASS" ] && ! grep -aq "BENCH FAIL\|%Error\|Assertion failed\|Error:" "$log"; then
+  # An added monitor reports after the bench's verdict, on lines of its own
+  last=$(grep -av "^- \|^MONITOR \|^ *$" "$log" | tail -1)
+  if [ $code -eq 0 ] && [ "$last" = "BENCH PASS" ] && ! grep -aq "BENCH FAIL\|%Error\|Assertion failed\|Error:\|^MONITOR [^ ]* FAIL" "$log"; then
     passed=$((passed + 1))
     printf '  PASS %-40s %6.2f s\n' "$name" "$seconds"
   else
     failed=$((failed + 1))
     printf '  FAIL %-40s %6.2f s (exit %d)\n' "$name" "$seconds" "$code"
-    grep -a -m 3 "BENCH FAIL\|%Error\|Assertion failed\|Error:" "$log" | cut -c1-400 | sed 's/^/       /'
+    grep -a -m 3 "BENCH FAIL\|%Error\|Assertion failed\|Error:\|^MONITOR [^ ]* FAIL" "$log" | cut -c1-400 | sed 's/^/       /'
   fi
-  grep -a "^FIGURE" "$log" | sed 's/^/       /'
+  grep -a "^FIGURE\|^MONITOR" "$log" | sed 's/^/       /'
 done
 echo "all runs took $(echo "$(date +%s.%N) - $total_start" | bc) s"
 echo "$passed passed, $failed failed"
