@@ -172,3 +172,37 @@ test can catch it, and the bench, which is locked and may not reach inside the d
 changed. It is listed here as a weakness of the draw, not of the bench. The assertion
 ``lane_gate_closed`` in ``sfs`` checks the other direction (no valid lane-cycle behind a
 closed gate), and the mutants run reads the RTL without assertions.
+
+``make lane-gate`` now catches it. A monitor bound into ``sfs`` counts the core cycles in which
+the lane gate's enable is high at the clock edge, and the cycles in which the specification
+(section Clock gates) needs the gate open, which are those with ``e1_valid`` high in the cycle or
+in one of the five before it since the last core reset, and those with the core reset asserted.
+The check fails on a cycle of either kind that is not also of the other, and on a run that counts
+no cycle or no lane-cycle. It runs three of the bench runs on the clean RTL.
+
+=========================== ============== ========== ========== ==============
+Run                         Cycles counted Gate open  Implied    Open per row
+=========================== ============== ========== ========== ==============
+``test=workload``           19,419         7,728      7,728      966
+``test=reset_core,seed=8``  20,071         5,506      5,506      35
+``test=reset_both,seed=10`` 5,088          1,549      1,549      74
+=========================== ============== ========== ========== ==============
+
+From the first to the last row start of the workload the gate is open 964 of 2,099 cycles per
+row. The specification's figure of about 965 open cycles per row agrees. The window is shorter
+per row than the bench's ``row_cycles`` of 2,289, which it measures between finished rows.
+
+``make lane-gate-selftest`` plants the mutant in a copy of the RTL from its sed script in
+``tests/cases/lane_gate``. The bench passes all three runs, and the monitor fails all three::
+
+  test_workload: open 19419 implied 7728, 2427 open per row
+  test_workload: FAIL gate open in 11691 cycles with no lane-cycle in E1 to E6 and no core reset, first at 0.011 us
+  lane_gate: test_workload bench PASS monitor FAIL
+
+A second planted fault leaves ``core_reset`` out of the enable, so the gate stays closed through a
+core reset. The three bench runs pass it too, and the monitor fails it (293 closed cycles in
+``test=reset_core``). The selftest then passes the clean RTL. On this machine ``make lane-gate``
+took 14 s and ``make lane-gate-selftest`` 29 s, most of it in the three builds. All twelve bench
+runs also passed with the monitor bound in, in one run of the bench script outside the target.
+The sign-off's mutants check runs the bench without the monitor, so it still counts the mutant
+as a survivor. The four-state simulator was not run with the monitor.
