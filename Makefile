@@ -60,7 +60,9 @@ place: $(BUILD)/placed.odb doc/images/sfs_placed.png
 $(BUILD)/global_place.odb: $(BUILD)/slices.odb
 $(BUILD)/stitch.odb: $(BUILD)/global_place.odb
 
-$(BUILD)/placed.odb: $(BUILD)/stitch.odb flow/place.tcl $(SETTINGS)
+$(BUILD)/spares.odb: $(BUILD)/stitch.odb
+
+$(BUILD)/placed.odb: $(BUILD)/spares.odb flow/place.tcl flow/timing.tcl $(SETTINGS)
 	$(call TIME,place) $(call layout_stage,flow/place.tcl) 2>&1 | tee $(BUILD)/place.log | $(PROGRESS)
 
 $(BUILD)/placed.def $(BUILD)/placed.v: $(BUILD)/placed.odb ;
@@ -295,6 +297,28 @@ check-slices-selftest:
 		-parasitics $(SLICES_PARASITICS) -constraints $(SLICES_CONSTRAINTS) -cases tests/cases/check_slices -work $(SLICES_WORK)
 
 # ---------------------------------------------------------------------------
+# Spare cells
+# ---------------------------------------------------------------------------
+
+SPARES_DEF ?= $(BUILD)/final.def
+
+.PHONY: check-spares check-spares-selftest
+
+# Spares as planned, tied and unused, and every cell within reach of a group
+check-spares: $(BUILD)/final.odb
+	python3 scripts/check_spares.py $(SPARES_DEF) $(BUILD)/spares.txt
+
+# The check must fail each damaged copy of the layout
+check-spares-selftest: $(BUILD)/final.odb
+	@for case in tests/cases/check_spares/*.txt; do \
+		echo "check-spares-selftest: $$case"; \
+		if python3 scripts/check_spares.py $(SPARES_DEF) $(BUILD)/spares.txt --damage $$case > $(BUILD)/check_spares_case.log 2>&1; then \
+			echo "check-spares-selftest: FAIL the spare check passed $$case"; exit 1; \
+		fi; \
+		grep "FAIL" $(BUILD)/check_spares_case.log | head -2 | sed 's/^/  /'; \
+	done; echo "check-spares-selftest: every damaged layout failed"
+
+# ---------------------------------------------------------------------------
 # Final stage report, sign-off and continuous integration
 # ---------------------------------------------------------------------------
 
@@ -351,6 +375,7 @@ ci-signoff:
 ci-checks: gds
 	$(MAKE) bench-wrap check-flow check-flow-selftest check-floorplan check-floorplan-selftest \
 		scan-sim scan-sim-selftest check-slvt check-slvt-selftest check-slices equiv \
+		check-spares check-spares-selftest lane-gate lane-gate-selftest \
 		derate-views-selftest power-classes-selftest views check-top
 
 ci-early: $(BUILD)/placed.odb
@@ -379,6 +404,7 @@ signoff-command:
 
 own-checks:
 	$(MAKE) -k bench-wrap check-flow check-floorplan scan-sim four-state check-slvt equiv check-top check-top-selftest check-slices \
+		check-spares lane-gate \
 		SLICES_DATABASE=build/signoff/sfs/layout/final.def SLICES_PARASITICS=build/signoff/sfs/parasitics/SS.spef
 
 # ---------------------------------------------------------------------------

@@ -2,8 +2,9 @@
 
 source flow/settings.tcl
 source flow/common.tcl
+source flow/timing.tcl
 
-open_stage stitch
+open_stage spares
 
 # Keep the nets inside each lane
 # Scan stitching has joined more pins to them since global placement.
@@ -18,6 +19,13 @@ repair_design -case_ports
 # Legalize
 detailed_placement
 check_placement -verbose
+
+# Speed the lanes alike
+# The lanes' places are final from here on, so their flavours are chosen now
+# on the placement's estimate, and the tree, hold repair and the router work
+# on lanes that already meet their timing.
+estimate_parasitics -placement
+speed_lanes place $lane_place_aim
 save_stage placed
 
 # Write the netlist

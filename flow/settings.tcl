@@ -139,6 +139,19 @@ set slice_columns {
 }
 set slice_column_pitch 1.728
 
+# Spare cells
+# Groups of spares go after scan stitching: one at the control registers for
+# every spare_control_share of them in each tile, then more wherever a row
+# lies farther than spare_reach_plan from a group's centre. The
+# finished layout must keep every cell within spare_reach_limit of a whole
+# group. A register counts as control when its name holds at most
+# spare_control_bits bits.
+set spare_control_bits 40
+set spare_tile 25.0
+set spare_control_share 25
+set spare_reach_plan 22.0
+set spare_reach_limit 25.0
+
 # Placement
 # The placed utilization counts cells and macros over the core, taps aside; it
 # starts near 62% and gains the buffers of placement repair.
@@ -250,9 +263,13 @@ set extraction_threads 4
 set eco_setup_margin 30
 
 # Lane speed
-# Repair leaves the lanes as synthesized. Once routed, lane paths short of this
-# slack at the slow corner are made faster by flavour, alike in every lane.
-set lane_setup_aim 40
+# Repair leaves the lanes as synthesized, so their flavours are chosen once,
+# alike in every lane, where their places are final: lane paths short of
+# lane_place_aim on the placement's wire estimate are made faster at
+# placement, and those still short of lane_setup_aim on the routed wires are
+# made faster once more in the ECO.
+set lane_place_aim 20
+set lane_setup_aim 36
 
 # Finish
 # Filler cells of every flavour close the gaps in the rows, so that each gap

@@ -609,6 +609,10 @@ proc speed_lanes_to {target faster} {
       }
     }
   }
+  set scene {}
+  if {"slow" in [lmap each [sta::scenes] { $each name }]} {
+    set scene {-scenes slow}
+  }
   set swaps 0
   set rounds 0
   set tried [dict create]
@@ -625,7 +629,7 @@ proc speed_lanes_to {target faster} {
       break
     }
     incr rounds
-    with_output_to_variable text {report_checks -to $pin -path_delay max -scenes slow -digits 1}
+    with_output_to_variable text {report_checks -to $pin -path_delay max {*}$scene -digits 1}
     set changed 0
     foreach line [split $text "\n"] {
       if {![regexp {^\s+[-0-9.]+\s+[-0-9.]+ [v^] (\S+)/(\S+) \((\S+)_ASAP7_75t_(L|R|SL)\)$} $line -> name port cell flavour]} {
@@ -644,16 +648,18 @@ proc speed_lanes_to {target faster} {
       set before {}
       foreach copy [dict get $copies $local] {
         lappend before [$copy getMaster]
+        set kept [$copy isDoNotTouch]
         $copy setDoNotTouch 0
         $copy swapMaster $master
-        $copy setDoNotTouch 1
+        $copy setDoNotTouch $kept
       }
       set output [sta::find_pin "$name/$port"]
       if {[get_property $output slack_min] < $hold_margin} {
         foreach copy [dict get $copies $local] old $before {
+          set kept [$copy isDoNotTouch]
           $copy setDoNotTouch 0
           $copy swapMaster $old
-          $copy setDoNotTouch 1
+          $copy setDoNotTouch $kept
         }
         dict set tried $local 1
         continue
