@@ -18,7 +18,7 @@ TCLSH ?= tclsh
 TIME = /usr/bin/time -f "runtime: %e s" -o $(BUILD)/$(1).runtime
 PROGRESS = awk '/^[a-z]+: |ERROR|^Error/ { print; fflush() }'
 
-.PHONY: all flow synth synth-lanes16 floorplan place picture check-floorplan check-floorplan-selftest clean-flow
+.PHONY: all flow synth synth-lanes16 floorplan place picture picture-final check-floorplan check-floorplan-selftest clean-flow
 .DELETE_ON_ERROR:
 
 all: flow
@@ -54,8 +54,8 @@ $(BUILD)/slices.odb: $(BUILD)/scan.odb
 $(BUILD)/%.odb: flow/%.tcl $(SETTINGS)
 	$(call TIME,$*) $(call layout_stage,flow/$*.tcl) 2>&1 | tee $(BUILD)/$*.log | $(PROGRESS)
 
-# Global placement, scan stitching and detailed placement
-place: $(BUILD)/placed.odb doc/images/sfs_placed.png
+# Global placement, scan stitching, spare cells and detailed placement
+place: $(BUILD)/placed.odb $(BUILD)/images/sfs_placed.png
 
 $(BUILD)/global_place.odb: $(BUILD)/slices.odb
 $(BUILD)/stitch.odb: $(BUILD)/global_place.odb
@@ -68,19 +68,25 @@ $(BUILD)/placed.odb: $(BUILD)/spares.odb flow/place.tcl flow/timing.tcl $(SETTIN
 $(BUILD)/placed.def $(BUILD)/placed.v: $(BUILD)/placed.odb ;
 $(BUILD)/scan_chains.txt $(BUILD)/scan_order.txt: $(BUILD)/stitch.odb ;
 
-# Layout picture, drawn by OpenROAD from the DEF
-picture: doc/images/sfs_placed.png
+# Layout pictures, drawn by OpenROAD from the DEF into the build folder
+picture: $(BUILD)/images/sfs_placed.png
 
-doc/images/sfs_placed.png: $(BUILD)/placed.odb flow/picture.tcl
-	@mkdir -p doc/images
+$(BUILD)/images/sfs_placed.png: $(BUILD)/placed.odb flow/picture.tcl
+	@mkdir -p $(BUILD)/images
 	QT_QPA_PLATFORM=offscreen $(OPENROAD) -no_splash -gui flow/picture.tcl 2>&1 | tee $(BUILD)/picture.log | $(PROGRESS)
 
-# Final layout picture
-picture-final: doc/images/sfs_final.png
+picture-final: $(BUILD)/images/sfs_final.png
 
-doc/images/sfs_final.png: $(BUILD)/final.odb flow/picture.tcl
-	@mkdir -p doc/images
+$(BUILD)/images/sfs_final.png: $(BUILD)/final.odb flow/picture.tcl
+	@mkdir -p $(BUILD)/images
 	PICTURE_STAGE=final QT_QPA_PLATFORM=offscreen $(OPENROAD) -no_splash -gui flow/picture.tcl 2>&1 | tee $(BUILD)/picture_final.log | $(PROGRESS)
+
+# Copy both pictures into the documents, as a step of its own, so that a
+# build never changes the checkout
+.PHONY: pictures
+pictures: $(BUILD)/images/sfs_placed.png $(BUILD)/images/sfs_final.png
+	@mkdir -p doc/images
+	cp $^ doc/images/
 
 # Floorplan and scan target check
 check-floorplan: $(BUILD)/placed.odb
@@ -205,7 +211,7 @@ $(BUILD)/final.def $(BUILD)/final.v $(BUILD)/final.spef: $(BUILD)/final.odb ;
 export SOURCE_DATE_EPOCH := $(or $(SOURCE_DATE_EPOCH),$(shell git log -1 --format=%ct 2>/dev/null),$(warning SOURCE_DATE_EPOCH=0 dates the GDS and SPEF headers since git gives no commit)0)
 
 # GDS merge of the final DEF with the cells' layouts
-gds: $(BUILD)/final.gds doc/images/sfs_final.png
+gds: $(BUILD)/final.gds $(BUILD)/images/sfs_final.png
 
 $(BUILD)/final.gds: $(BUILD)/final.odb flow/gds.py flow/settings.tcl
 	$(call STAGE_TIME,gds) $(KLAYOUT) -zz -r flow/gds.py -rd def_file=$(BUILD)/final.def -rd gds_file=$@ 2>&1 \

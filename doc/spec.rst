@@ -969,8 +969,11 @@ that rail (43.2 um apart) in rows 50 um apart, with the VSS rows a quarter pitch
 rows.
 
 Static IR drop is held to 3% per rail (21 mV of 0.7 V at the typical corner). The block is flat,
-so the whole budget is its own. The analysis adds the macro power below to the cell power from
-the workload's activity.
+so the whole budget is its own. The analysis takes the power of every instance from the
+workload's activity, the memories included at the power that their Liberty gives them, and adds
+the macro power below to each memory on top of that. The macro power is therefore not the
+memories' whole power: their Liberty power (about 3.8 mW each at 1.35 GHz) comes with it, as the
+integration notes explain (section Power).
 
 .. list-table::
    :header-rows: 1

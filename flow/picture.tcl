@@ -8,7 +8,7 @@ set stage placed
 if {[info exists ::env(PICTURE_STAGE)]} {
   set stage $::env(PICTURE_STAGE)
 }
-set image [file normalize doc/images/sfs_$stage.png]
+set image [file normalize $build_dir/images/sfs_$stage.png]
 read_lef $tech_lef
 foreach file [concat [cell_lefs $vt_layout] $macro_lefs] {
   read_lef $file

@@ -143,7 +143,8 @@ if {$view eq "constraints"} {
 
 # Write the abstract and copy the layout's own files once
 # The netlist, parasitics and GDS are the files that sign-off reads, and the
-# slice floorplan is the database after the slice stage, as DEF.
+# slice floorplan is the database after the slice stage, as DEF. The full
+# final DEF and the spare plan are the start of a metal-only ECO.
 if {$view eq "slow"} {
   write_abstract_lef $view_dir/sfs.lef
   puts "views: wrote $view_dir/sfs.lef"
@@ -151,5 +152,7 @@ if {$view eq "slow"} {
   file copy -force $build_dir/final.spef $view_dir/sfs.spef
   file copy -force $build_dir/final.gds $view_dir/sfs.gds
   file copy -force $build_dir/slices.def $view_dir/sfs_slices.def
-  puts "views: copied the netlist, the parasitics, the GDS and the slice floorplan"
+  file copy -force $build_dir/final.def $view_dir/sfs.def
+  file copy -force $build_dir/spares.txt $view_dir/sfs_spares.txt
+  puts "views: copied the netlist, the parasitics, the GDS, the slice floorplan, the final DEF and the spare plan"
 }

@@ -6,7 +6,7 @@ import pathlib
 import subprocess
 import sys
 
-EXPECTED = ["sfs.gds", "sfs.lef", "sfs.v", "sfs.spef", "sfs_slow.lib", "sfs_fast.lib",
+EXPECTED = ["sfs.gds", "sfs.lef", "sfs.v", "sfs.spef", "sfs.def", "sfs_spares.txt", "sfs_slow.lib", "sfs_fast.lib",
             "sfs_func.sdc", "sfs_shift.sdc", "sfs_slices.def"]
 
 
