@@ -267,7 +267,10 @@ set eco_setup_margin 30
 # alike in every lane, where their places are final: lane paths short of
 # lane_place_aim on the placement's wire estimate are made faster at
 # placement, and those still short of lane_setup_aim on the routed wires are
-# made faster once more in the ECO.
+# made faster once more in the ECO. The routed lanes read about 10 ps better
+# than the placement's estimate, so they reach routing near 30 ps and the ECO
+# corrects a few hundred cells. Sign-off's setup slack at SS must stay above
+# 25 ps.
 set lane_place_aim 20
 set lane_setup_aim 36
 
