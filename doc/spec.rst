@@ -856,14 +856,86 @@ Every lane is the same netlist, because synthesis builds the lane once. After gl
 the middle lane's cells are held inside its slice and legalized there, and their places are
 copied into every other slice, so each lane's logic stands on the same sites relative to its
 slice. From then on the lane's cells and the nets inside it are kept as they are. Repair may
-buffer the nets that enter or leave a lane, but never one inside it. Once the layout is routed,
-lane paths that fall short of their aim are made faster by threshold flavour, cell by cell
-alike in all lanes, which changes no footprint and no wire.
+buffer the nets that enter or leave a lane, but never one inside it. The lane's flavours are
+chosen where its places become final: after detailed placement, lane paths short of 20 ps on the
+placement's wire estimate are made faster by threshold flavour, cell by cell alike in all lanes,
+which changes no footprint. The tree, hold repair and the router then work on lanes that meet
+their timing. Once the layout is routed, lane paths still short of 36 ps are corrected the same
+way, which changes no wire.
 
 Two results measure the slices on the routed design. Every scripted register is still on its
 site, and the worst setup slacks of the paths captured by each lane agree within 20 ps. To hold
 the second result, the E1 to E2 fan-out and the E6 to packer bus must keep more slack than the
 multiplier stage in every lane.
+
+Spare cells
+-----------
+
+The layout carries spare cells so that a functional fix can be made in the metal layers alone.
+They are placed after scan stitching and before detailed placement, from a plan that the flow
+derives from the netlist and the placed design. A whole group holds the cells below, all RVT,
+on two adjacent rows with a site between neighbours.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 30 54
+
+   * - Role
+     - Cell
+     - Use
+   * - ``ff0``, ``ff1``
+     - ``SDFHx1``
+     - A register on either clock, the scan flip-flop of the design.
+   * - ``nand0``, ``nor0``
+     - ``NAND2x1``, ``NOR2x1``
+     - Decodes and gating.
+   * - ``inv0``, ``inv1``
+     - ``INVx1``
+     - Polarity.
+   * - ``aoi0``, ``oai0``
+     - ``AOI21x1``, ``OAI21x1``
+     - Set, clear and hold terms of a register.
+   * - ``ao0``
+     - ``AO22x1``
+     - A 2:1 multiplexer with ``inv0`` or ``inv1`` on the select.
+   * - ``xor0``
+     - ``XOR2x1``
+     - Compares and parity.
+   * - ``buf0``
+     - ``BUFx2``
+     - A long net or a hold delay.
+   * - ``lo``, ``hi``
+     - ``TIELOx1``, ``TIEHIx1``
+     - The group's constant 0 and 1.
+
+A lane group holds ``ff0``, ``nand0``, ``nor0``, ``inv0``, ``aoi0``, ``xor0``, ``lo`` and ``hi`` on
+one row. The kit has no 2:1 multiplexer cell, and fractional drives are left out for their poor
+pin access.
+
+Groups stand where fixes are most likely to land, which is the control logic. A register counts
+as control when its name holds at most 40 bits and it is outside the lane array, so the wide
+pixel, plane and packer data registers drop out. The control registers are counted in 25 um
+tiles, and each tile gets one group for every 25 of them, at their centroid. This puts groups at
+the coefficient FIFO's bank control and the issue unit in the west, at the register file,
+resets and frame count in the south, and at the scheduler and the packers' counters between the
+plane macro columns. Further groups are then added wherever a row lies more than 22 um from the
+centre of a group, aimed at the rows left uncovered, so that every standard cell of the
+finished layout stands within 25 um of the centre of a whole group (straight-line distance
+between centres). Every lane slice gets one lane group at the same place (row 14 of the slice,
+between the E4 and E5 columns), so a lane fix can be made alike in all 24 lanes. The plan comes
+to 111 whole groups (57 at the control logic, 54 for reach) and 24 lane groups, 1,635 cells,
+which is about 2% of the finished layout's standard cells.
+
+Every spare input is on the group's tie-low net and every output is open, apart from the tie
+cells. The flip-flops' clock, data, scan input and scan enable are held low, so the tree
+builder never takes them as sinks, and they are placed after stitching, so they are in no scan
+chain. Spares are firm, so no legalization moves them, and the gates, tie cells and tie nets are
+don't-touch, so no repair resizes, removes or buffers them. The flip-flops are not don't-touch,
+because the tree builder stops at a don't-touch flip-flop, but nothing times them. A group's
+cells are named ``spare_gNN_ROLE`` and a lane group's ``spare_laneNN_ROLE``, with NN the group
+or lane number, and the tie nets ``spare_gNN_zero`` and ``spare_gNN_one``. The flow writes the
+plan (every group's centre and every cell's place) beside the layout, and ``make check-spares``
+compares the finished layout with it and measures the reach.
 
 Pins
 ----
