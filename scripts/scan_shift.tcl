@@ -83,6 +83,18 @@ dict for {master count} $masters {
   }
 }
 puts "scan_shift: $netlist holds $scan_flops scan flops and $latches latches"
+
+# Leave out the unused spare flops
+# A spare flop whose clock is still on its group's tie-low net stands outside
+# the chains by design. One that a fix has clocked must be in a chain.
+set channel [open $netlist]
+set text [read $channel]
+close $channel
+set tied_spares [llength [regexp -all -inline -line {^\s*SDF\S+\s+spare_\S+\s+\(\.CLK\(spare_\S+_zero\)} $text]]
+if {$tied_spares} {
+  puts "scan_shift: $tied_spares spare flops with their clocks tied off are in no chain"
+  incr scan_flops -$tied_spares
+}
 if {$scan_flops != $total || $latches != $lockups} {
   fail "the chains hold $total flops and $lockups latches, the netlist $scan_flops and $latches"
 }
