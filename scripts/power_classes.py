@@ -30,6 +30,7 @@ CLOCK_BUFFER_NAMES = [
 ]
 HOLD_BUFFER_NAME = re.compile(r"^hold\d+$")
 PORT_BUFFER_NAME = re.compile(r"^port_buffer\d*$")
+SPARE_NAME = re.compile(r"^spare_(g|lane)\d+_")
 
 CLASSES = [
     ("lane_registers", "Lane registers"),
@@ -39,6 +40,7 @@ CLASSES = [
     ("hold_buffers", "Hold buffers"),
     ("port_buffers", "Port buffers"),
     ("other_logic", "Other logic"),
+    ("spares", "Spare cells"),
     ("fill", "Fill and taps"),
 ]
 
@@ -66,6 +68,8 @@ def classify(name, cell, memories):
     base = family(cell)
     if base.startswith(("FILLER", "TAPCELL")):
         return "fill"
+    if SPARE_NAME.match(name):
+        return "spares"
     if base.startswith("ICG"):
         return "clock_gates"
     if base.startswith(REGISTER_MASTERS):
