@@ -526,10 +526,8 @@ foreach net [dict values $touched] {
 global_route -end_incremental
 
 # Route the touched nets
-# Antennas are cured with metal alone, since the router would otherwise add
-# repeaters, and no cell may change.
 set_routing_layers -signal $signal_layers -clock $clock_layers
-if {[catch {detailed_route -output_drc $build_dir/metal_eco_violations.rpt -verbose 1 -bridge_antennas} message]} {
+if {[catch {detailed_route -output_drc $build_dir/metal_eco_violations.rpt -verbose 1} message]} {
   fail "the router stopped: $message"
   stop_on_failures routing
 }
