@@ -119,9 +119,9 @@ The stage runs these steps:
    back before the database is saved.
 4. It checks the patched netlist statically (see the table below).
 5. It takes up the wires of the touched nets, closes the incremental global
-   route, and routes them in detail. Antennas are cured with metal alone,
-   because the router would otherwise add cells. No repair, sizing,
-   buffering or placement runs.
+   route, and routes them in detail. No repair, sizing, buffering or
+   placement runs, and the cell check fails the stage if the router adds a
+   cell of its own.
 6. It checks the routed result, then extracts and times both corners and
    both modes exactly as the finish stage does, with the same report lines
    (``final: ...``) and report files.
@@ -237,7 +237,7 @@ a new sticky status bit, with one spare flop on each clock).
      - 12 (5)
      - 12
      - 0
-     - 67
+     - 65
      - 31.1
      - 2.1
    * - scratch, chain ends
@@ -255,7 +255,7 @@ a new sticky status bit, with one spare flop on each clock).
      - 12 (5)
      - 12
      - 0
-     - 69
+     - 68
      - 31.3
      - 2.1
    * - spare build, rehearsal
@@ -264,16 +264,16 @@ a new sticky status bit, with one spare flop on each clock).
      - 43 (17)
      - 43
      - 0
-     - 75
+     - 69
      - 27.5
      - 2.1
 
 The bases had 31.1 ps (scratch) and 31.3 ps (spare build) of setup slack at
 SS and 2.1 ps of hold slack at FF. The lines column counts statements, not
 comments or blank lines. No run moved, resized, added or removed a cell, and
-in no run did the router move a neighbour's wires. The detailed route itself took 2.2 to 3.4 s, and
+in no run did the router move a neighbour's wires. The detailed route itself took 2.1 to 3.0 s, and
 the extraction and the clock and timing reports most of the rest. The GDS
-merge took another 18 s. The self-test took 99 s on the scratch base and
+merge took another 17 to 20 s. The self-test took 99 s on the scratch base and
 113 s on the spare build, the latter beside a sign-off run.
 
 In the rehearsal run the worst setup path at SS ends at
@@ -333,6 +333,13 @@ same way, so that run resized a spare flop instead.
 The slack through the used spares first came out as "none" for every spare,
 because the pin slack is given in the constraints' unit (ps) and the stage
 took it for seconds.
+
+The first committed stage gave the detailed route an option of the team's
+router that cures antennas with metal alone. It is not an OpenROAD option,
+so it was dropped. Without it the four runs above gave the same wires, net
+for net in the DEF, and the figures in the table come from the runs without
+it. The DEF, sign-off and chain comparisons above were made on the outputs
+with it.
 
 The first make rule put the environment settings after the timing wrapper,
 which then tried to run them as a command. They now go through ``env``.
