@@ -105,7 +105,7 @@ folder for the result, and pin the thread count.
 ``metal_eco.log`` in that folder, and every check that fails prints a line
 that starts with ``metal_eco: FAIL`` and stops the stage. With
 ``ECO_CHECK_ONLY=1`` in the environment the stage stops after the static
-checks, before any routing, and writes nothing.
+checks, before any routing, and writes no output.
 
 The stage runs these steps:
 
