@@ -108,8 +108,12 @@ while {[gets $channel line] >= 0} {
 close $channel
 set channel [open $base_dir/scan_chains.txt]
 set chain_lines 0
+set added_before 0
 while {[gets $channel line] >= 0} {
   if {[string trim $line] eq "" || [string index $line 0] eq "#"} {
+    continue
+  }
+  if {[regexp {^added\s+(\d+)\s} $line -> added_before]} {
     continue
   }
   if {![regexp {^chain\s+(\d+)\s+length\s+(\d+)\s+lockups\s+(\d+)\s} $line -> chain length lockups]} {
@@ -663,9 +667,14 @@ foreach chain [lsort -integer [dict keys $chains]] {
     [expr {[llength $rows] - $position}] [lindex $flops 0 1] [lindex $flops end 1]]
 }
 close $channel
+# Say how many flops the fixes added
+# The base's chains differ by at most one flop, and each added flop may widen
+# that by one, so the shift test allows for them.
+set added [expr {$added_before + [llength [lsearch -all -index 1 $statements scan]]}]
 set channel [open $build_dir/scan_chains.txt w]
 puts $channel "# Scan chains of sfs, written by flow/metal_eco.tcl"
 puts $channel [join $chain_lines "\n"]
+puts $channel "added $added flops by metal-only fixes"
 close $channel
 puts "metal_eco: wrote $build_dir/scan_chains.txt and $build_dir/scan_order.txt"
 

@@ -37,8 +37,12 @@ proc read_file {path} {
 # Read the chains that stitching wrote
 set lengths [dict create]
 set lockups 0
+set added 0
 foreach line [split [read_file [dict get $options -chains]] "\n"] {
   if {[string trim $line] eq "" || [string index $line 0] eq "#"} {
+    continue
+  }
+  if {[regexp {^added\s+(\d+)\s+flops by metal-only fixes$} $line -> added]} {
     continue
   }
   if {![regexp {^chain\s+(\d+)\s+length\s+(\d+)\s+lockups\s+(\d+)\s+first\s+\S+\s+last\s+\S+$} $line -> chain length count]} {
@@ -66,8 +70,14 @@ set shortest [tcl::mathfunc::min {*}$chain_lengths]
 set longest [tcl::mathfunc::max {*}$chain_lengths]
 set total [tcl::mathop::+ {*}$chain_lengths]
 puts "scan_shift: $chain_count chains of $shortest to $longest flops, $total in all, $lockups lockup latches"
-if {$longest - $shortest > 1} {
-  fail "chain lengths differ by [expr {$longest - $shortest}]"
+# Allow for the flops that metal-only fixes added
+# Stitching balances the chains to within one flop, and a fix that adds a flop
+# lengthens only the chain that it joins.
+if {$longest - $shortest > 1 + $added} {
+  fail "chain lengths differ by [expr {$longest - $shortest}], more than 1 + $added added by fixes"
+}
+if {$added} {
+  puts "scan_shift: $added flops added by metal-only fixes, so the chains may differ by [expr {1 + $added}]"
 }
 
 # Count the scan flops and latches of the netlist
