@@ -44,3 +44,22 @@ eco-rehearsal-signoff: $(ECO_REHEARSAL_BUILD)/synth.v
 	done
 	$(SIGNOFF) run $(ECO_REHEARSAL_CASE)/sfs.toml -D build=$(ECO_REHEARSAL_BUILD) -D design=$(ECO_REHEARSAL_DESIGN) \
 		--only $(ECO_REHEARSAL_CHECKS) --out $(ECO_REHEARSAL_BUILD)/signoff -j 4
+
+.PHONY: eco-rehearsal eco-rehearsal-scan-sim eco-rehearsal-slices
+
+# The whole rehearsal on a finished base: synthesis of the change, the metal
+# ECO with the committed patch, and the checks of the patched layout
+eco-rehearsal: $(ECO_REHEARSAL_BUILD)/synth.v
+	$(MAKE) metal-eco ECO_BASE=$(BUILD) ECO_PATCH=$(ECO_REHEARSAL_CASE)/change.eco ECO_BUILD=$(ECO_REHEARSAL_BUILD)
+	$(MAKE) -k eco-rehearsal-scan-sim eco-rehearsal-slices eco-rehearsal-signoff
+
+# Shift every chain of the patched netlist, the added flops included
+eco-rehearsal-scan-sim:
+	$(TCLSH) scripts/scan_shift.tcl -netlist $(ECO_REHEARSAL_BUILD)/final.v -chains $(ECO_REHEARSAL_BUILD)/scan_chains.txt \
+		-order $(ECO_REHEARSAL_BUILD)/scan_order.txt -work $(ECO_REHEARSAL_BUILD)/scan_shift \
+		-simulator "$(call simulate_gates,scan_shift_bench)"
+
+# Both slice results on the patched layout and its own extraction
+eco-rehearsal-slices:
+	$(MAKE) check-slices SLICES_DATABASE=$(ECO_REHEARSAL_BUILD)/final.odb SLICES_PARASITICS=$(ECO_REHEARSAL_BUILD)/final.spef \
+		SLICES_WORK=$(ECO_REHEARSAL_BUILD)/slices
