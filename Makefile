@@ -381,8 +381,8 @@ ci-signoff:
 ci-checks: gds
 	$(MAKE) bench-wrap check-flow check-flow-selftest check-floorplan check-floorplan-selftest \
 		scan-sim scan-sim-selftest check-slvt check-slvt-selftest check-slices equiv \
-		check-spares check-spares-selftest lane-gate lane-gate-selftest \
-		derate-views-selftest power-classes-selftest views check-top
+		check-spares check-spares-selftest lane-gate lane-gate-selftest metal-eco-selftest \
+		derate-views-selftest power-classes-selftest views check-top ECO_BASE=$(BUILD)
 
 ci-early: $(BUILD)/placed.odb
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) --early $(BUILD)/placed.def -j 8
