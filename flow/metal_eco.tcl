@@ -670,11 +670,11 @@ close $channel
 # Say how many flops the fixes added
 # The base's chains differ by at most one flop, and each added flop may widen
 # that by one, so the shift test allows for them.
-set added [expr {$added_before + [llength [lsearch -all -index 1 $statements scan]]}]
+set flops_added [expr {$added_before + [llength [lsearch -all -index 1 $statements scan]]}]
 set channel [open $build_dir/scan_chains.txt w]
 puts $channel "# Scan chains of sfs, written by flow/metal_eco.tcl"
 puts $channel [join $chain_lines "\n"]
-puts $channel "added $added flops by metal-only fixes"
+puts $channel "added $flops_added flops by metal-only fixes"
 close $channel
 puts "metal_eco: wrote $build_dir/scan_chains.txt and $build_dir/scan_order.txt"
 
