@@ -56,6 +56,14 @@ before you use them.
      - Floorplan after the slice stage, with the lane registers on their sites (see `Lane
        slice floorplan`_).
      - none
+   * - ``sfs.def``
+     - The full final layout as DEF, the start of a metal-only fix (see `Spare cells and
+       metal-only fixes`_).
+     - none
+   * - ``sfs_spares.txt``
+     - The spare cell plan: every group's centre and every spare's master, place and
+       orientation.
+     - none
    * - ``MANIFEST.txt``
      - Size, SHA-256 and commit of every file above.
      - none
@@ -498,16 +506,20 @@ and other logic its combinational power of 14.06 mW.
 
 .. list-table:: Power on the workload at TT by class
    :header-rows: 1
-   :widths: 36 16 16 16 16
+   :widths: 28 12 12 12 12 12 12
 
    * - Class
      - Release 1.0, cells
      - Release 1.0, mW
      - Release 1.1, cells
      - Release 1.1, mW
+     - Release 1.2, cells
+     - Release 1.2, mW
    * - Lane registers
      - 3,192
      - 6.37
+     - 3,192
+     - 3.99
      - 3,192
      - 3.99
    * - Other registers and lockup latches
@@ -515,14 +527,20 @@ and other logic its combinational power of 14.06 mW.
      - 14.82
      - 15,756
      - 14.58
+     - 15,756
+     - 14.57
    * - Clock buffers and leaves
      - 939
      - 8.45
      - 972
      - 7.68
+     - 1,017
+     - 7.43
    * - Clock gates
      - 38
      - 0.07
+     - 39
+     - 0.08
      - 39
      - 0.08
    * - Hold buffers
@@ -530,27 +548,46 @@ and other logic its combinational power of 14.06 mW.
      - 3.38
      - 8,963
      - 1.56
+     - 8,216
+     - 1.50
    * - Port buffers
      - 1,295
      - 0.51
      - 1,330
      - 0.51
+     - 1,330
+     - 0.52
    * - Other logic
      - 43,333
      - 10.17
      - 43,270
      - 9.35
+     - 43,233
+     - 9.38
+   * - Spare cells
+     - 0
+     - 0.00
+     - 0
+     - 0.00
+     - 1,635
+     - 0.00
    * - Fill and taps
      - 734,948
      - 0.00
      - 770,187
+     - 0.00
+     - 765,309
      - 0.00
    * - Standard cells
      - 818,798
      - 43.78
      - 843,709
      - 37.76
+     - 839,727
+     - 37.46
    * - Memories, Liberty
+     - 14
+     - 52.98
      - 14
      - 52.98
      - 14
@@ -560,7 +597,11 @@ and other logic its combinational power of 14.06 mW.
      - 96.76
      - 843,723
      - 90.74
+     - 839,741
+     - 90.43
    * - Memories, ``power.macro_mw``
+     - 14
+     - 36.00
      - 14
      - 36.00
      - 14
@@ -570,6 +611,8 @@ and other logic its combinational power of 14.06 mW.
      - 132.76
      -
      - 126.74
+     -
+     - 126.43
 
 In release 1.1 the standard cells take 6.0 mW (13.7%) less. The lane registers and their leaves
 stand behind one clock gate that is open only while a lane-cycle is in flight, which takes
@@ -577,7 +620,9 @@ stand behind one clock gate that is open only while a lane-cycle is in flight, w
 than half the cells (1.8 mW). Other logic is 0.8 mW lower, which was not split further,
 since the lanes' logic cells of release 1.0 carry no lane name. The 1.1 figures come
 from the release run of version 1.1 (``runs/release_1_1.rst``), whose power table and report
-equal those of the run that recorded its figures.
+equal those of the run that recorded its figures. In release 1.2 (``runs/release_1_2.rst``) the
+1,635 spare cells draw under 0.001 mW, since their inputs are tied, and the standard cells take
+0.3 mW less than in 1.1, mostly in the clock buffers and hold cells.
 
 Scan
 ====
@@ -639,6 +684,21 @@ every other end once on the extracted wires of the ECO. If your paths into the b
 known minimum delay above 0 ps, a rebuild with that minimum in the constraints should need
 fewer cells at the input port registers. This was not run.
 
+Spare cells and metal-only fixes
+================================
+
+The layout holds 1,635 spare cells in 111 groups of 13 and 24 lane groups of 8, placed as the
+specification's section Spare cells describes. Every spare input is on its group's tie-low net,
+so the spares draw only leakage (under 1 uW at TT). A functional fix can be made in the metal
+layers alone: write a patch that takes spares and rewires them, and apply it to the routed base
+with ``make metal-eco ECO_BASE=build/flow ECO_PATCH=FILE ECO_BUILD=FOLDER``. The patch format
+and the stage's checks are in ``runs/metal_eco.rst``, and a full rehearsal of such a fix, with
+its sign-off, is in ``runs/eco_rehearsal.rst``. The stage keeps every cell's master, site and
+orientation, fill and taps included, and reroutes only the nets that the patch touches, so the
+base layers of ``sfs.gds`` stay valid. A fix that adds flip-flops lengthens the scan chain that
+they join, so the test program must take the new chain lengths from the fix's
+``scan_chains.txt``.
+
 Timing at the top
 =================
 
@@ -679,8 +739,8 @@ damaged models.
 Figures of the release run
 ==========================
 
-Every figure below comes from the release run of version 1.1 (``runs/release_1_1.rst``), a
-clean build of commit 4c75ffb that gave SIGNOFF PASS under the release bars. The source column
+Every figure below comes from the release run of version 1.2 (``runs/release_1_2.rst``), a
+clean build of commit f80b8cf that gave SIGNOFF PASS under the release bars. The source column
 names the report of that build that the figure was read from. The release layout is the
 record build's bit for bit, and so are these figures. Figures marked as estimates rest on the
 typical-only memory views.
@@ -699,30 +759,30 @@ typical-only memory views.
    * - ``clk_core``
      - SS
      - 18,846
-     - 282.6 to 317.5 ps
-     - 302.5 ps
-     - 34.8 ps
+     - 279.4 to 319.5 ps
+     - 293.4 ps
+     - 40.1 ps
      - finish stage log
    * - ``clk_core``
      - FF
      - 18,846
-     - 199.5 to 227.1 ps
-     - 212.2 ps
-     - 27.5 ps
+     - 192.7 to 229.9 ps
+     - 204.3 ps
+     - 37.1 ps
      - finish stage log
    * - ``clk_reg``
      - SS
      - 116
-     - 290.5 to 293.7 ps
-     - 293.0 ps
-     - 3.2 ps
+     - 282.3 to 287.5 ps
+     - 286.5 ps
+     - 5.2 ps
      - finish stage log
    * - ``clk_reg``
      - FF
      - 116
-     - 200.8 to 203.1 ps
-     - 202.3 ps
-     - 2.2 ps
+     - 194.5 to 197.8 ps
+     - 197.1 ps
+     - 3.3 ps
      - finish stage log
 
 .. list-table:: Other figures
@@ -733,47 +793,47 @@ typical-only memory views.
      - Value
      - Source
    * - ``clk_reg`` mean against the 73 ``clk_core`` registers beside the register file
-     - +2.5 ps at SS (293.0 against 290.4 ps), -2.4 ps at FF (202.3 against 204.7 ps), window
+     - +1.5 ps at SS (286.5 against 285.0 ps), -1.7 ps at FF (197.1 against 198.9 ps), window
        10 ps
      - finish stage log
    * - ``clk_core`` port registers (1,313), farthest from the mean
-     - +10.1 ps at SS, +8.1 ps at FF, window 20 ps
+     - -7.4 ps at SS, -9.7 ps at FF, window 20 ps
      - finish stage log
    * - ``clk_reg`` port registers (113), farthest from the mean
-     - -0.8 ps at SS, +0.8 ps at FF, window 20 ps
+     - +1.0 ps at SS, +0.7 ps at FF, window 20 ps
      - finish stage log
    * - Port registers from the mean, sign-off
-     - 10.1 ps at SS and 8.1 ps at FF on ``clk_core`` (at most 37.0 ps), 0.9 ps at FF on
+     - 7.3 ps at SS and 9.7 ps at FF on ``clk_core`` (at most 37.0 ps), 1.0 ps at SS on
        ``clk_reg`` (at most 74.1 ps)
      - sign-off report, clocks
    * - Reference register of the port budgets, ``clk_core``, early to late arrival
-     - 279.5 to 325.4 ps at SS (mean of the registers 302.5 ps), 198.0 to 226.4 ps at FF (mean
-       212.2 ps)
+     - 271.4 to 315.4 ps at SS (mean of the registers 293.4 ps), 190.0 to 218.6 ps at FF (mean
+       204.3 ps)
      - check-top flat session
    * - Reference register of the port budgets, ``clk_reg``, early to late arrival
-     - 273.9 to 312.1 ps at SS (mean 293.0 ps), 189.6 to 214.9 ps at FF (mean 202.3 ps)
+     - 267.6 to 305.5 ps at SS (mean 286.6 ps), 184.5 to 209.7 ps at FF (mean 197.1 ps)
      - check-top flat session
    * - Least boundary slack at a top through the models
-     - 29.4 ps setup (``m_pln_tready``, SS), 6.8 ps hold (register inputs, FF); the block's
-       own figures less its clock reconvergence credit of up to 31.6 ps at the outputs
+     - 39.4 ps setup (plane outputs, SS), 10.4 ps hold (register inputs, FF); the block's
+       own figures less its clock reconvergence credit of up to 31.3 ps at the outputs
      - check-top log
    * - Clock slew, worst pin at TT
-     - 38.3 ps (at most 60 ps)
+     - 38.7 ps (at most 60 ps)
      - sign-off report, clocks
    * - Worst setup slack, SS, functional mode
-     - +30.6 ps, from ``m_pln_tready`` into the enable of the output clock gate
+     - +32.0 ps, from ``head_user[2]`` to ``done_beat[0][7]`` in the coefficient FIFO
      - sign-off report, slack
    * - Worst hold slack, FF, both modes
-     - +2.1 ps, a scan hop in the pixel gearbox
+     - +2.2 ps, a scan hop from the pixel gearbox into the coefficient FIFO
      - sign-off report, slack
    * - Static IR drop, VDD
-     - 1.88% (13.2 mV of 0.7 V), estimate
+     - 1.82% (12.8 mV of 0.7 V), estimate
      - sign-off report, ir
    * - Static IR drop, VSS
-     - 1.67% (11.7 mV of 0.7 V), estimate
+     - 1.83% (12.8 mV of 0.7 V), estimate
      - sign-off report, ir
    * - Power on the workload, TT
-     - 126.7 mW, estimate
+     - 126.4 mW, estimate
      - sign-off report, power
    * - Cycles per row, sink at one beat in two cycles
      - 2,289 (goal at most 2,500)
@@ -782,9 +842,9 @@ typical-only memory views.
      - 16 chains, 14 of 1,184 and 2 of 1,183 flops (18,942), 2 lockup latches
      - stitch stage log
    * - Hold buffers in ``final.v``
-     - 8,963 of 73,522 placed cells (3,177 BUFx2, 95 BUFx4, 1,083 HB1xp67, 3,056 HB2xp67,
-       1,185 HB3xp67 and 366 HB4xp67 in RVT, 1 BUFx2 in LVT)
+     - 8,216 of 74,418 placed cells (3,071 BUFx2, 21 BUFx4, 968 HB1xp67, 3,022 HB2xp67,
+       671 HB3xp67 and 463 HB4xp67, all RVT)
      - count of the instances named ``hold`` and a number in ``final.v``
    * - Cells
-     - 58,339 synthesized, 73,522 placed
+     - 58,339 synthesized, 74,418 placed, of which 1,635 are spares
      - sign-off report, figures

@@ -311,3 +311,48 @@ took while they held.
      - 0
      - 45,983
      - 4c75ffb
+   * - Spare cells, lane flavours chosen at placement to 10 ps, ECO aim 40 ps (``release_1_2.rst``)
+     - final
+     - +38.2
+     - 0
+     - +1.8
+     - 0
+     - 0
+     - 46,137
+     - trial
+   * - Lane aims 20 ps at placement and 36 ps in the ECO (``release_1_2.rst``)
+     - final
+     - +31.3
+     - 0
+     - +2.1
+     - 0
+     - 0
+     - 46,134
+     - d75d625
+   * - Release 1.2 record, SIGNOFF PASS (``release_1_2.rst``)
+     - sign-off
+     - +32.0
+     - 0
+     - +2.2
+     - 0
+     - 0
+     - 46,134
+     - 0cd4423
+   * - Release 1.2, SIGNOFF PASS with the release bars, layout as the record build's (``release_1_2.rst``)
+     - sign-off
+     - +32.0
+     - 0
+     - +2.2
+     - 0
+     - 0
+     - 46,134
+     - f80b8cf
+   * - Metal-only ECO rehearsal on the release 1.2 build, ten sign-off checks pass (``eco_rehearsal.rst``)
+     - sign-off
+     - +28.0
+     - 0
+     - +2.2
+     - 0
+     - 0
+     - 46,134
+     - f80b8cf
