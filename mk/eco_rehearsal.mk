@@ -4,7 +4,7 @@ ECO_REHEARSAL_BUILD ?= build/eco_rehearsal
 ECO_REHEARSAL_CASE := tests/cases/eco_rehearsal
 ECO_REHEARSAL_DESIGN := $(ECO_REHEARSAL_CASE)/design.json
 ECO_REHEARSAL_SOURCES := $(shell python3 -c 'import json; print(" ".join(json.load(open("$(ECO_REHEARSAL_DESIGN)"))["files"]))')
-ECO_REHEARSAL_CHECKS ?= frozen,equiv,structure,routing,drc,lvs,parasitics,slack,electrical,clocks
+ECO_REHEARSAL_CHECKS ?= frozen,equiv,structure,crossings,routing,drc,lvs,parasitics,slack,electrical,clocks
 
 .PHONY: eco-rehearsal-sim eco-rehearsal-synth eco-rehearsal-validate eco-rehearsal-signoff
 

@@ -160,7 +160,10 @@ Not checked
 
 The rehearsal's sign-off ran the checks that a metal-only change touches (frozen, equiv,
 structure, routing, drc, lvs, parasitics, slack, electrical, clocks), not the whole command: the
-bench, coverage, mutants, power, IR drop and crossings were not run on the patched layout. The
-new crossing from the core's ``half_wait`` logic into the ``clk_reg`` sticky bit is therefore
-timed by the slack check but not judged by the crossings check. The locked testbench was not run
-against the changed RTL beyond the failure noted above.
+bench, coverage, mutants, power and IR drop were not run on the patched layout. The crossings
+check was run afterwards on the same patched layout with its own output folder, and passed (4 of
+4 items). It takes ``clk_core`` and ``clk_reg`` as related clocks and leaves the new crossing
+from the core's ``half_wait`` logic into the ``clk_reg`` sticky bit to timing, where the slack
+check timed it. ``make eco-rehearsal-signoff`` now runs crossings with the other ten. No hand-off
+LEF, Liberty or constraints were written for the patched layout. The locked testbench was not
+run against the changed RTL beyond the failure noted above.
