@@ -96,11 +96,18 @@ puts "scan_shift: $netlist holds $scan_flops scan flops and $latches latches"
 
 # Leave out the unused spare flops
 # A spare flop whose clock is still on its group's tie-low net stands outside
-# the chains by design. One that a fix has clocked must be in a chain.
+# the chains by design. One that a fix has clocked must be in a chain. The
+# netlist writer lists the pins in no fixed order, so the clock pin is found by
+# its name anywhere in the connection list.
 set channel [open $netlist]
 set text [read $channel]
 close $channel
-set tied_spares [llength [regexp -all -inline -line {^\s*SDF\S+\s+spare_\S+\s+\(\.CLK\(spare_\S+_zero\)} $text]]
+set tied_spares 0
+foreach {- group pins} [regexp -all -inline -lineanchor {^\s*SDF\S+\s+(spare_(?:g|lane)\d+)_\S+\s+\(([^;]*)\);} $text] {
+  if {[regexp {\.CLK\s*\(\s*([^\s)]+)\s*\)} $pins -> clock] && $clock eq "${group}_zero"} {
+    incr tied_spares
+  }
+}
 if {$tied_spares} {
   puts "scan_shift: $tied_spares spare flops with their clocks tied off are in no chain"
   incr scan_flops -$tied_spares
