@@ -8,7 +8,8 @@ is a flat ASAP7 block of 384.48 x 194.40 um with fourteen SRAMs, a 1.35 GHz core
 675 MHz register clock. These notes give what the chip around the block must provide and what
 you receive with it. The ports and registers are specified in the interface specification, and
 the function and the physical plan in the specification. Every measured figure is collected in
-the last section, `Figures of the release run`_.
+the last section, `Figures of the release run`_. Release 1.3 is the layout of release 1.2 with
+a metal-only patch that adds one register bit and raises the revision (`Release 1.3`_).
 
 Hand-off views
 ==============
@@ -382,7 +383,9 @@ Software
 
 At start, after both resets, software does the following.
 
-1. Read ID and check that the lane count in bits 7:0 is 24.
+1. Read ID and check that the lane count in bits 7:0 is 24. If you mean to set
+   ``dither_static``, check also that the revision in bits 15:8 is 0x02 or later, because
+   revision 0x01 ignores FRAME bit 31.
 2. Write FRAME with the row length, the rows per frame and the options.
 3. Read STATUS and check that ``setting_error`` is 0, because a rejected FRAME write leaves the
    old value.
@@ -396,6 +399,16 @@ Software reads STATUS to find framing errors, and clears a bit by writing 1 to i
 needed to recover, since the block realigns at the next frame start on both streams. Clearing
 ``enable`` stops input without losing accepted beats, and setting it again resumes where the
 block stopped. To start afresh, use a core reset.
+
+Release 1.3 adds ``dither_static`` in FRAME bit 31. Set it, with ``dither_enable``, for a panel
+on which the movement of the dither pattern from frame to frame shows as flicker at low grey
+levels. Every frame is then dithered with the pattern of frame 0, while the start plane and the
+row order within a pair still rotate when ``plane_rotate`` and ``pair_rotate`` are set. The bit
+takes effect at the next frame start like the rest of FRAME, and it takes no part in the
+legality check of FRAME. Its reset value is 0, which gives the behaviour of release 1.2, and
+FRAME still resets to 0x78705A00. Software written for release 1.2 needs no change if it writes
+0 to bit 31. The only other change that software sees is the revision in ID, which reads
+0x53460218.
 
 Power
 =====
@@ -628,8 +641,9 @@ Scan
 ====
 
 The block has 16 scan chains on ``scan_in`` and ``scan_out``, whose lengths differ by at most
-one, with ``scan_en`` as the shift enable. The scan ports are on M5 in the east half of the
-south edge.
+one, with ``scan_en`` as the shift enable, or by more where a metal-only fix has added
+flip-flops (`Spare cells and metal-only fixes`_). The scan ports are on M5 in the east half of
+the south edge.
 
 .. list-table::
    :header-rows: 1
@@ -735,6 +749,36 @@ of the port net that a Liberty pin cannot carry; the timing record of the models
 (``runs/top_timing.rst``) gives the tables and traces release 1.0's widest port, 9.8 ps at
 ``m_pln_tdata[107]``, to the view session, which now keeps the block's slews. Its self-test sees it fail on four
 damaged models.
+
+Release 1.3
+===========
+
+Release 1.3 is the layout of release 1.2, built from commit f80b8cf, with a metal-only patch.
+The patch rewires spare cells, and every cell of the 1.2 layout keeps its master, place and
+orientation, so only the metal above the cells changes. It builds the FRAME bit
+``dither_static`` and the new revision in ID.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Item
+     - Release 1.3 against release 1.2
+   * - FRAME bit 31
+     - ``dither_static``, RW, reset 0. The specification gives its function in section Static
+       frames.
+   * - ID
+     - Revision 0x02, so ID reads 0x53460218.
+   * - Ports, pins and outline
+     - Unchanged. The LEF abstract has the same outline and the same pins in the same places.
+   * - Timing models, netlist, parasitics, GDS and DEF
+     - New, written from the patched layout. Use them in place of those of release 1.2.
+   * - Scan chains
+     - The spare flip-flops that the patch uses join chains, so take the chain lengths from the
+       release's ``scan_chains.txt``.
+
+The figures in `Figures of the release run`_ are still those of release 1.2. Those of the
+patched layout come from its own release run.
 
 Figures of the release run
 ==========================

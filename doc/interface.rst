@@ -513,7 +513,7 @@ ignored.
    * - 0x000
      - ID
      - RO
-     - 0x53460118
+     - 0x53460218
      - Identification and lane count.
    * - 0x004
      - CTRL
@@ -561,13 +561,17 @@ ID (0x000)
    * - 15:8
      - ``revision``
      - RO
-     - 0x01
+     - 0x02
      - Revision.
    * - 7:0
      - ``lanes``
      - RO
      - 0x18
      - ``LANES`` (24).
+
+ID reads 0x53460218 at 24 lanes. Revision 0x02 (release 1.3) adds ``dither_static`` in FRAME.
+Revision 0x01 (releases 1.0 to 1.2) has no such bit, and there FRAME bit 31 reads 0 and ignores
+writes.
 
 CTRL (0x004)
 ------------
@@ -636,17 +640,23 @@ FRAME (0x008)
      - 1
      - Send row 2k+1 first in odd frames.
    * - 31
-     -
-     - RO
+     - ``dither_static``
+     - RW
      - 0
-     - Reads 0, writes ignored.
+     - Take the Bayer threshold of frame 0 in every frame.
 
 A write is merged with the current value byte by byte under ``s_axil_wstrb``. The merged value
 is legal when ``row_length`` is a multiple of 768 from 768 to 32,256 and ``rows_per_frame`` is
-even and not 0. A write whose merged value is not legal leaves FRAME unchanged and sets
-``setting_error``, and its response is still OKAY. The core copies FRAME, whole, when the first
-lane-cycle of a frame issues. The fields are explained in the specification, sections Lane
-arithmetic and Frame count, rotation and dither.
+even and not 0. A write whose merged value is not legal leaves FRAME unchanged, bit 31
+included, and sets ``setting_error``, and its response is still OKAY. ``dither_static`` takes
+no part in the legality check and, like the other bits, is written only when its byte strobe
+(``s_axil_wstrb[3]``) is high. The core copies FRAME, whole, when the first lane-cycle of a
+frame issues. The fields are explained in the specification, sections Lane arithmetic and Frame
+count, rotation and dither.
+
+With ``dither_static`` at 0 the block behaves as revision 0x01 did, and the reset value of
+FRAME stays 0x78705A00. Software written for revision 0x01 therefore sees no change as long as
+it writes 0 to bit 31, for instance by writing back the value that it read.
 
 STATUS (0x00C)
 --------------
@@ -778,15 +788,17 @@ A request that is presented in the first cycle after the pin rises therefore com
 A core reset alone empties the pipeline, the input buffers, the plane buffer and the scheduler.
 Accepted beats that have not left the block are lost, and ``m_pln_tvalid`` stays low until a new
 row pair or lone row is ready. FRAME_COUNT and ROW_COUNT read 0, and the next frame starts at
-the next frame start on both streams. The register port and the registers go on unchanged, and
-a core reset sets no status bit. An error that the core detects less than two core cycles before
-its reset takes effect may be lost.
+the next frame start on both streams, with f = 0 and the value that FRAME then holds. The
+register port and the registers go on unchanged, and a core reset sets no status bit. An error
+that the core detects less than two core cycles before its reset takes effect may be lost.
 
 A register reset alone returns every register to its reset value. The enable becomes 0 by edge
 4 after ``rst_reg_n`` falls, and the input ports then stop as for a cleared enable. The core
-keeps the settings that its current frame copied and goes on draining and sending. A write or
-read in progress when ``rst_reg_n`` falls is abandoned without a response. An error that the
-core detects while the register domain is in reset is not recorded.
+keeps the settings that its current frame copied, ``dither_static`` included, and goes on
+draining and sending. The next frame start copies FRAME at its reset value, with
+``dither_static`` at 0, unless software writes FRAME first. A write or read in progress when
+``rst_reg_n`` falls is abandoned without a response. An error that the core detects while the
+register domain is in reset is not recorded.
 
 Both resets may assert and release in any order and at any time relative to each other.
 
@@ -808,8 +820,12 @@ The table gives the outcome wherever two requests can meet on one address or res
    * - Hardware set and software clear (W1C) of one status bit at one edge
      - The set wins and the bit reads 1.
    * - FRAME write and the first lane-cycle of a frame
-     - The frame takes the old or the new settings whole, never a mix. Which one is free when
-       the write updates FRAME within two core cycles before the lane-cycle issues.
+     - The frame takes the old or the new settings whole, ``dither_static`` included, never a
+       mix. Which one is free when the write updates FRAME within two core cycles before the
+       lane-cycle issues.
+   * - FRAME write and the rows of a frame in progress
+     - The frame keeps the settings that it copied, ``dither_static`` included, so its dither
+       pattern never changes within the frame. The new value applies from the next frame start.
    * - CTRL clear and beats arriving on the input streams
      - Beats accepted up to the second core edge after the update are kept and wait. No later
        beat is accepted.

@@ -144,8 +144,11 @@ of 16 codes. Each lane computes exactly the steps below.
 
 The threshold is t = B8[(row + f) mod 8][(col + (f >> 3)) mod 8] when ``dither_enable`` is set,
 and 0 otherwise. Here row is the row index within the frame, col is the subpixel index within
-the row, and f is the frame count (section `Frame count, rotation and dither`_). B8 is the
-standard 8x8 Bayer matrix, listed by rows below.
+the row, and f is the frame count (section `Frame count, rotation and dither`_). In a static
+frame, one whose copy of FRAME has ``dither_static`` set, the threshold is taken as for f = 0,
+so t = B8[row mod 8][col mod 8] when ``dither_enable`` is set and 0 when it is clear. Every
+static frame then has the same pattern. B8 is the standard 8x8 Bayer matrix, listed by rows
+below.
 
 .. code-block:: text
 
@@ -160,7 +163,7 @@ standard 8x8 Bayer matrix, listed by rows below.
 
 Because 24 is a multiple of 8, lane ``l`` always sees column phase ``l mod 8``. One shared unit
 therefore computes eight thresholds per row, and lane ``l`` takes threshold
-(l + ((f >> 3) mod 8)) mod 8 of that row.
+(l + ((f >> 3) mod 8)) mod 8 of that row, or l mod 8 in a static frame.
 
 Worked example
 --------------
@@ -203,7 +206,7 @@ the row is the first of the stream.
 Bit 37 of ``m_pln_tdata`` in beat 0 of each plane burst of row 5 then carries one bit of q. Planes
 0, 1, 3, 4, 6, 7 and 8 carry 1, and planes 2, 5 and 9 carry 0.
 
-The limits of the range behave as follows.
+The limits of the range behave as follows, with ``dither_static`` clear.
 
 .. list-table::
    :header-rows: 1
@@ -484,8 +487,8 @@ during frame 2^32 - 2 and 0 during frame 2^32 - 1, as before the first frame, an
 from 1. At 120 Hz that happens after about 414 days of running without a core reset. The
 settings below use f, never FRAME_COUNT. The core keeps f mod 10 in a counter of its own, so the
 start plane goes on in its sequence across the wrap, although 2^32 is not a multiple of 10. The
-dither and the row-pair order use f mod 64 and f mod 2, which a 32-bit count gives without a
-jump because 2^32 is a multiple of 64.
+moving dither and the row-pair order use f mod 64 and f mod 2, which a 32-bit count gives
+without a jump because 2^32 is a multiple of 64.
 
 .. list-table:: Frames around the wrap, with both rotations set
    :header-rows: 1
@@ -534,9 +537,127 @@ jump because 2^32 is a multiple of 64.
      - Row 2k+1 goes out first when f is odd, else row 2k goes out first.
    * - ``dither_enable``
      - The threshold t of section `Lane arithmetic`_ is added, else t = 0.
+   * - ``dither_static``
+     - The threshold is taken as for f = 0 in every frame, else it follows f. The plane
+       rotation, the row-pair order and FRAME_COUNT follow f either way.
 
 The settings and f that apply to a row are those of the frame in which the row's first
 lane-cycle issued. They travel with the row in its tag.
+
+Static frames
+-------------
+
+A panel on which the movement of the dither pattern from frame to frame shows as flicker at low
+grey levels can use a static pattern. Set ``dither_static`` together with ``dither_enable``, and
+every frame is dithered as frame 0 is. Only the threshold changes. The frame count still steps,
+so the start plane and the order within each pair go on rotating as set.
+
+The table follows rows 0 and 3 through five frames with both rotations set. The Bayer row is the
+first index of B8, (row + f) mod 8, or row mod 8 in a static frame. The column phase is the
+shift (f >> 3) mod 8 that is added to col mod 8 for the second index, or 0 in a static frame.
+The threshold is given for column 0 of row 3, and the last column names the row of the first
+pair (rows 0 and 1) that goes out first.
+
+.. list-table:: Frames with ``dither_static`` clear and set, both rotations set
+   :header-rows: 1
+   :widths: 8 14 13 13 13 13 12 14
+
+   * - f
+     - ``dither_static``
+     - Bayer row, row 0
+     - Bayer row, row 3
+     - Column phase
+     - t, row 3, col 0
+     - Start plane s
+     - First row
+   * - 0
+     - 0
+     - 0
+     - 3
+     - 0
+     - 60
+     - 0
+     - row 0
+   * - 0
+     - 1
+     - 0
+     - 3
+     - 0
+     - 60
+     - 0
+     - row 0
+   * - 1
+     - 0
+     - 1
+     - 4
+     - 0
+     - 3
+     - 1
+     - row 1
+   * - 1
+     - 1
+     - 0
+     - 3
+     - 0
+     - 60
+     - 1
+     - row 1
+   * - 5
+     - 0
+     - 5
+     - 0
+     - 0
+     - 0
+     - 5
+     - row 1
+   * - 5
+     - 1
+     - 0
+     - 3
+     - 0
+     - 60
+     - 5
+     - row 1
+   * - 9
+     - 0
+     - 1
+     - 4
+     - 1
+     - 35
+     - 9
+     - row 1
+   * - 9
+     - 1
+     - 0
+     - 3
+     - 0
+     - 60
+     - 9
+     - row 1
+   * - 12
+     - 0
+     - 4
+     - 7
+     - 1
+     - 31
+     - 2
+     - row 0
+   * - 12
+     - 1
+     - 0
+     - 3
+     - 0
+     - 60
+     - 2
+     - row 0
+
+In frame 12, for example, column 0 of row 3 takes B8[7][1] = 31 with ``dither_static`` clear
+and B8[3][0] = 60 with it set. A frame in which ``dither_enable`` is clear has t = 0 whatever
+``dither_static`` holds.
+
+The bit is copied with the rest of FRAME at the first lane-cycle of a frame, never in the middle
+of a frame, so a write takes effect from the next frame start and a frame is never dithered
+with two patterns.
 
 Row scheduler
 =============
@@ -639,9 +760,9 @@ Settings and enable
 
 The enable (CTRL) is live. The core registers it once in ``clk_core`` before use and acts on it
 within two core cycles, as described in section `Issue unit`_. The frame settings (row length,
-rows per frame, ``dither_enable``, ``plane_rotate`` and ``pair_rotate``) sit in one register,
-FRAME, so they are never half-written. The core registers FRAME once in ``clk_core`` and copies
-it, and f steps, when the first lane-cycle of a frame issues. The register map and the rules
+rows per frame, ``dither_enable``, ``plane_rotate``, ``pair_rotate`` and ``dither_static``) sit
+in one register, FRAME, so they are never half-written. The core registers FRAME once in
+``clk_core`` and copies it, and f steps, when the first lane-cycle of a frame issues. The register map and the rules
 for writes outside the legal ranges are in the interface specification, section Registers.
 
 A row length is legal when it is a multiple of 768 subpixels from 768 to 32,256. That is a whole
@@ -741,14 +862,17 @@ Reset of one domain
 -------------------
 
 A core reset alone empties the pipeline, the gearbox, the coefficient FIFO, the plane buffer
-and the scheduler. It zeroes the plane-write outputs, resets the frame count and the row count,
-and puts the issue unit out of frame, so both streams realign at their next frame starts. The
-registers in ``clk_reg`` keep their values.
+and the scheduler. It zeroes the plane-write outputs, resets the frame count f and the row
+count, and puts the issue unit out of frame, so both streams realign at their next frame starts.
+The registers in ``clk_reg`` keep their values, and the next frame start copies FRAME as it
+stands, ``dither_static`` included. That frame has f = 0, so its pattern is the same with the bit
+set or clear.
 
 A register reset alone returns every register to its reset value. The enable becomes 0, so
 the input ports stop accepting and issue stops, and the status bits are cleared. The core keeps
 the settings that its current frame copied, and the scheduler goes on sending the rows that are
-ready.
+ready. The current frame keeps its copy of ``dither_static`` as well, while the bit in FRAME
+returns to 0 and is copied as 0 at the next frame start unless software sets it again.
 
 Both resets may assert and release in any order.
 
