@@ -307,18 +307,24 @@ check-slices-selftest:
 # ---------------------------------------------------------------------------
 
 SPARES_DEF ?= $(BUILD)/final.def
+SPARES_USED ?=
 
 .PHONY: check-spares check-spares-selftest
 
 # Spares as planned, tied and unused, and every cell within reach of a group
+# On a patched layout, SPARES_USED names the patches, and the spares that they
+# use must be wired instead.
 check-spares: $(BUILD)/final.odb
-	python3 scripts/check_spares.py $(SPARES_DEF) $(BUILD)/spares.txt
+	python3 scripts/check_spares.py $(SPARES_DEF) $(BUILD)/spares.txt $(foreach patch,$(SPARES_USED),--used $(patch))
 
 # The check must fail each damaged copy of the layout
+# The cases in used/ take spares of the rehearsal patch, so they run only
+# when SPARES_USED is given.
 check-spares-selftest: $(BUILD)/final.odb
-	@for case in tests/cases/check_spares/*.txt; do \
+	@for case in tests/cases/check_spares/*.txt $(if $(SPARES_USED),tests/cases/check_spares/used/*.txt); do \
 		echo "check-spares-selftest: $$case"; \
-		if python3 scripts/check_spares.py $(SPARES_DEF) $(BUILD)/spares.txt --damage $$case > $(BUILD)/check_spares_case.log 2>&1; then \
+		if python3 scripts/check_spares.py $(SPARES_DEF) $(BUILD)/spares.txt $(foreach patch,$(SPARES_USED),--used $(patch)) \
+			--damage $$case > $(BUILD)/check_spares_case.log 2>&1; then \
 			echo "check-spares-selftest: FAIL the spare check passed $$case"; exit 1; \
 		fi; \
 		grep "FAIL" $(BUILD)/check_spares_case.log | head -2 | sed 's/^/  /'; \

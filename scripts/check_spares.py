@@ -46,29 +46,39 @@ def read_plan(path):
     return groups, cells
 
 
-def read_sizes():
+def read_cells():
     sizes = {}
+    inputs = {}
     pattern = os.path.join(os.environ.get("FLOW_HOME", ""), "platforms/asap7/lef/asap7sc7p5t_28_*_1x_*.lef")
     files = glob.glob(pattern)
     if not files:
         raise FileNotFoundError(f"no cell LEF matches {pattern}")
     for path in files:
         master = None
+        pin = None
         with open(path) as handle:
             for line in handle:
                 fields = line.split()
                 if len(fields) >= 2 and fields[0] == "MACRO":
                     master = fields[1]
+                    inputs[master] = set()
                 elif master and len(fields) >= 4 and fields[0] == "SIZE":
                     sizes[master] = (float(fields[1]), float(fields[3]))
+                elif master and len(fields) >= 2 and fields[0] == "PIN":
+                    pin = fields[1]
+                elif master and pin and fields[:2] == ["DIRECTION", "INPUT"]:
+                    inputs[master].add(pin)
+                elif master and len(fields) >= 2 and fields[0] == "END" and fields[1] == master:
                     master = None
-    return sizes
+                    pin = None
+    return sizes, inputs
 
 
 def read_def(path, spare_names):
     units = None
     components = {}
     connections = {}
+    terms = {}
     section = None
     net = None
     with open(path) as handle:
@@ -97,7 +107,9 @@ def read_def(path, spare_names):
                 else:
                     continue
                 head = body.split("+", 1)[0].split(";", 1)[0]
-                for inst, pin in re.findall(r"\( (\S+) (\S+) \)", head):
+                found = re.findall(r"\( (\S+) (\S+) \)", head)
+                terms[net] = terms.get(net, 0) + len(found)
+                for inst, pin in found:
                     inst = inst.replace("\\", "")
                     if inst in spare_names:
                         connections[(inst, pin)] = net
@@ -105,7 +117,37 @@ def read_def(path, spare_names):
                     net = None
     if units is None:
         raise ValueError(f"{path} has no UNITS line")
-    return units, components, connections
+    return units, components, connections, terms
+
+
+def group_of(name):
+    match = re.match(r"(spare_(?:g|lane)\d+)_", name)
+    if not match:
+        raise ValueError(f"{name} is not named as a spare")
+    return match.group(1)
+
+
+def read_patch(path):
+    used = {}
+    with open(path) as handle:
+        for number, line in enumerate(handle, 1):
+            fields = line.split("#", 1)[0].split()
+            if not fields or fields[0] != "use":
+                continue
+            if len(fields) < 3:
+                raise ValueError(f"{path}:{number}: cannot read '{line.strip()}'")
+            used[fields[1].replace("\\", "")] = number
+    if not used:
+        raise ValueError(f"{path} has no use line")
+    return used
+
+
+def tally(masters):
+    counts = {}
+    for master in masters:
+        kind = master.split("_ASAP7")[0]
+        counts[kind] = counts.get(kind, 0) + 1
+    return ", ".join(f"{count} {kind}" for kind, count in sorted(counts.items()))
 
 
 def damage(case, components, connections, units):
@@ -124,6 +166,12 @@ def damage(case, components, connections, units):
                 del components[fields[1]]
             elif fields[0] == "connect":
                 connections[(fields[1], fields[2])] = fields[3]
+            elif fields[0] == "tie":
+                for inst, pin in [key for key in connections if key[0] == fields[1]]:
+                    if pin in OUTPUT_PINS:
+                        del connections[(inst, pin)]
+                    else:
+                        connections[(inst, pin)] = f"{group_of(inst)}_zero"
             elif fields[0] == "add":
                 components[fields[1]] = (fields[2], "PLACED", round(float(fields[3]) * units), round(float(fields[4]) * units), "N")
             else:
@@ -136,7 +184,8 @@ def main():
     parser.add_argument("def_file")
     parser.add_argument("plan")
     parser.add_argument("--settings", default="flow/settings.tcl")
-    parser.add_argument("--used", default="", help="spares that a patch took, left out of the tie check")
+    parser.add_argument("--used", action="append", default=[], metavar="PATCH",
+                        help="a patch whose use lines name spares that must now be wired")
     parser.add_argument("--damage", help="a case file that damages the layout as read")
     args = parser.parse_args()
 
@@ -147,14 +196,28 @@ def main():
     groups, planned = read_plan(args.plan)
     if not groups or not planned:
         return fail(f"{args.plan} lists no spares")
-    sizes = read_sizes()
-    units, components, connections = read_def(args.def_file, set(planned))
+    sizes, input_pins = read_cells()
+    units, components, connections, terms = read_def(args.def_file, set(planned))
     if args.damage:
         damage(args.damage, components, connections, units)
-    used = set(args.used.split())
     print(f"check_spares: {len(planned)} planned spares in {len(groups)} groups, {len(components)} components in {args.def_file}")
 
     failures = 0
+
+    # Read the spares that the patches took
+    used = {}
+    for patch in args.used:
+        taken = read_patch(patch)
+        print(f"check_spares: {patch} uses {len(taken)} spares")
+        for name, number in sorted(taken.items()):
+            if name not in planned:
+                failures += fail(f"{patch}:{number} uses {name}, which the plan does not list")
+            elif name in used:
+                failures += fail(f"{name} is used by both {used[name]} and {patch}")
+            elif name.endswith(("_lo", "_hi")):
+                failures += fail(f"{patch}:{number} uses the tie cell {name}")
+            else:
+                used[name] = patch
 
     # Compare every spare with its plan
     for name, (master, x, y, orient) in sorted(planned.items()):
@@ -193,8 +256,37 @@ def main():
         if not inputs and role not in ("lo", "hi"):
             failures += fail(f"{name} has no tied input")
 
+    # Check that every used spare is wired
+    # A patch may keep some inputs of a spare on the tie-low net as constants
+    # (an AO22 with B1 and B2 low serves as an AND2), so a spare fails as tied
+    # only when every input is still there, and one that keeps some is listed.
+    for name, patch in sorted(used.items()):
+        if name not in components:
+            continue
+        group = group_of(name)
+        master = components[name][0]
+        if master not in input_pins:
+            failures += fail(f"{name} is a {master}, which no cell LEF holds")
+            continue
+        pins = sorted(input_pins[master])
+        tied = [pin for pin in pins if connections.get((name, pin)) == f"{group}_zero"]
+        for pin in pins:
+            if (name, pin) not in connections:
+                failures += fail(f"{name}/{pin} is open, though {patch} uses {name}")
+        if tied and len(tied) == len(pins):
+            failures += fail(f"{name} has every input still on {group}_zero, though {patch} uses {name}")
+        elif tied:
+            print(f"check_spares: {name} keeps {' and '.join(tied)} on {group}_zero as constants")
+        loads = [terms.get(net, 0) - 1 for (inst, pin), net in connections.items() if inst == name and pin in OUTPUT_PINS]
+        if not loads or max(loads) < 1:
+            failures += fail(f"{name} drives no load, though {patch} uses {name}")
+
     # Measure the reach of the whole groups
-    centres = [(cx, cy) for (kind, cx, cy) in groups.values() if kind != "lane"]
+    # A group that a patch has taken a cell from no longer counts as whole.
+    taken_groups = {group_of(name) for name in used}
+    centres = [(cx, cy) for group, (kind, cx, cy) in groups.items() if kind != "lane" and group not in taken_groups]
+    if not centres:
+        return fail("no whole group is left")
     cells = 0
     worst = (0.0, None)
     for name, (master, status, x, y, orient) in components.items():
@@ -221,9 +313,18 @@ def main():
     print("check_spares: groups " + ", ".join(f"{count} {kind}" for kind, count in sorted(kinds.items())))
     print("check_spares: mix " + ", ".join(f"{count} {master}" for master, count in sorted(mix.items())))
     print(f"check_spares: {len(planned)} spares, {100.0 * len(planned) / (cells + len(planned)):.2f}% of {cells + len(planned)} standard cells")
-    print(f"check_spares: reach {worst[0]:.1f} um at {worst[1]} (limit {limit:.1f} um)")
+    reach = "reach"
+    nearest = "the nearest whole group"
+    if used:
+        spares_left = [master for name, (master, *_rest) in planned.items() if name not in used and not name.endswith(("_lo", "_hi"))]
+        print(f"check_spares: used {len(used)} spares, {tally(planned[name][0] for name in used)}")
+        print(f"check_spares: left {len(spares_left)} spares besides the tie cells, {tally(spares_left)}")
+        print(f"check_spares: {len(centres)} whole groups left, and {len(taken_groups)} groups with used spares")
+        reach = "reach of the whole groups left"
+        nearest = "the nearest whole group left"
+    print(f"check_spares: {reach} {worst[0]:.1f} um at {worst[1]} (limit {limit:.1f} um)")
     if worst[0] > limit:
-        failures += fail(f"{worst[1]} lies {worst[0]:.1f} um from the nearest whole group, over {limit:.1f} um")
+        failures += fail(f"{worst[1]} lies {worst[0]:.1f} um from {nearest}, over {limit:.1f} um")
 
     if failures:
         print(f"check_spares: FAIL {failures} findings")
