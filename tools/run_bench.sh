@@ -10,6 +10,7 @@ simulator=verilator
 only=()
 work=""
 design_root=""
+design=design.json
 added=""
 extra_run=""
 defines=""
@@ -21,13 +22,14 @@ while [ $# -gt 0 ]; do
     --only) only+=("$2"); shift 2 ;;
     --work) work=$2; shift 2 ;;
     --design-root) design_root=$2; shift 2 ;;
+    --design) design=$2; shift 2 ;;
     --add) added="$added $2"; shift 2 ;;
     --run) extra_run=$2; shift 2 ;;
     --define) defines="$defines $2"; shift 2 ;;
     --jobs) jobs=$2; shift 2 ;;
     --build-only) build_only=1; shift ;;
     *) echo "usage: $0 [--simulator verilator|poppy] [--only NAME] [--run PLUSARGS] [--define NAME] [--jobs N] [--build-only]"
-       echo "       [--work DIR] [--design-root DIR] [--add FILE]"; exit 2 ;;
+       echo "       [--work DIR] [--design FILE] [--design-root DIR] [--add FILE]"; exit 2 ;;
   esac
 done
 
@@ -45,22 +47,22 @@ mkdir -p "$work"
 if [ -n "$extra_run" ]; then
   runs=("$extra_run")
 else
-  mapfile -t runs < <(python3 -c 'import json; print("\n".join(json.load(open("design.json"))["bench"]["plusargs"]))')
+  mapfile -t runs < <(python3 -c 'import json; print("\n".join(json.load(open("$design"))["bench"]["plusargs"]))')
 fi
 if [ ${#runs[@]} -eq 0 ]; then
-  echo "cannot read the bench runs from design.json"
+  echo "cannot read the bench runs from $design"
   exit 1
 fi
 
 # Sources: the design's own list, the macro models and the bench, then any
 # added monitors; a changed copy of the design can stand under another root
-rtl_files=$(python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+rtl_files=$(python3 -c 'import json; print(" ".join(json.load(open("$design"))["files"]))')
 if [ -n "$design_root" ]; then
   rtl_files=$(for file in $rtl_files; do echo "$design_root/$file"; done)
 fi
-bench_files=$(python3 -c 'import json; print(" ".join(json.load(open("design.json"))["bench"]["files"]))')
+bench_files=$(python3 -c 'import json; print(" ".join(json.load(open("$design"))["bench"]["files"]))')
 if [ -z "$rtl_files" ] || [ -z "$bench_files" ]; then
-  echo "cannot read the file lists from design.json"
+  echo "cannot read the file lists from $design"
   exit 1
 fi
 
