@@ -10,6 +10,7 @@ work=""
 fault=""
 expect_fail=0
 jobs=4
+design=design.json
 tests=()
 while [ $# -gt 0 ]; do
   case "$1" in
@@ -17,19 +18,20 @@ while [ $# -gt 0 ]; do
     --fault) fault=$2; shift 2 ;;
     --expect-fail) expect_fail=1; shift ;;
     --jobs) jobs=$2; shift 2 ;;
-    -*) echo "usage: $0 --work DIR [--fault SED_SCRIPT] [--expect-fail] [--jobs N] TEST..."; exit 2 ;;
+    --design) design=$2; shift 2 ;;
+    -*) echo "usage: $0 --work DIR [--fault SED_SCRIPT] [--expect-fail] [--jobs N] [--design FILE] TEST..."; exit 2 ;;
     *) tests+=("$1"); shift ;;
   esac
 done
 if [ -z "$work" ] || [ ${#tests[@]} -eq 0 ]; then
-  echo "usage: $0 --work DIR [--fault SED_SCRIPT] [--expect-fail] [--jobs N] TEST..."
+  echo "usage: $0 --work DIR [--fault SED_SCRIPT] [--expect-fail] [--jobs N] [--design FILE] TEST..."
   exit 2
 fi
 mkdir -p "$work"
 rm -f "$work"/bench/*.log
 
 # Plant the fault in a copy of the RTL
-design_args=()
+design_args=(--design "$design")
 if [ -n "$fault" ]; then
   echo "lane_gate: planting $fault"
   head -1 "$fault" | sed 's/^/  /'
@@ -49,7 +51,7 @@ if [ -n "$fault" ]; then
     echo "lane_gate: FAIL $fault changed no line of the RTL"
     exit 2
   fi
-  design_args=(--design-root "$work/design")
+  design_args+=(--design-root "$work/design")
 fi
 
 # Build and run the bench with the monitor bound into the design
