@@ -47,7 +47,7 @@ mkdir -p "$work"
 if [ -n "$extra_run" ]; then
   runs=("$extra_run")
 else
-  mapfile -t runs < <(python3 -c 'import json; print("\n".join(json.load(open("$design"))["bench"]["plusargs"]))')
+  mapfile -t runs < <(python3 -c 'import json, sys; print("\n".join(json.load(open(sys.argv[1]))["bench"]["plusargs"]))' "$design")
 fi
 if [ ${#runs[@]} -eq 0 ]; then
   echo "cannot read the bench runs from $design"
@@ -56,11 +56,11 @@ fi
 
 # Sources: the design's own list, the macro models and the bench, then any
 # added monitors; a changed copy of the design can stand under another root
-rtl_files=$(python3 -c 'import json; print(" ".join(json.load(open("$design"))["files"]))')
+rtl_files=$(python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' "$design")
 if [ -n "$design_root" ]; then
   rtl_files=$(for file in $rtl_files; do echo "$design_root/$file"; done)
 fi
-bench_files=$(python3 -c 'import json; print(" ".join(json.load(open("$design"))["bench"]["files"]))')
+bench_files=$(python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["bench"]["files"]))' "$design")
 if [ -z "$rtl_files" ] || [ -z "$bench_files" ]; then
   echo "cannot read the file lists from $design"
   exit 1
