@@ -678,10 +678,23 @@ puts $channel "added $flops_added flops by metal-only fixes"
 close $channel
 puts "metal_eco: wrote $build_dir/scan_chains.txt and $build_dir/scan_order.txt"
 
-# Keep the spare plan beside the database
+# Keep the spare plan beside the database, the used spares marked
 # A later ECO reads it there, and finds the spares used here taken by their
 # connections.
-file copy -force $base_dir/spares.txt $build_dir/spares.txt
+set channel [open $base_dir/spares.txt]
+set plan [split [string trimright [read $channel] "\n"] "\n"]
+close $channel
+set marked {}
+foreach line $plan {
+  set fields [regexp -all -inline {\S+} $line]
+  if {[lindex $fields 0] eq "cell" && [dict exists $taken [lindex $fields 1]]} {
+    append line " used [dict get $taken [lindex $fields 1]]"
+  }
+  lappend marked $line
+}
+set channel [open $build_dir/spares.txt w]
+puts $channel [join $marked "\n"]
+close $channel
 
 # Write the report
 set lines [list "Metal-only ECO of sfs" "" \

@@ -39,7 +39,7 @@ def read_plan(path):
             fields = line.split()
             if fields[0] == "group" and len(fields) == 5:
                 groups[fields[1]] = (fields[2], float(fields[3]), float(fields[4]))
-            elif fields[0] == "cell" and len(fields) == 6:
+            elif fields[0] == "cell" and (len(fields) == 6 or (len(fields) > 7 and fields[6] == "used")):
                 cells[fields[1]] = (fields[2], float(fields[3]), float(fields[4]), ORIENTS.get(fields[5], fields[5]))
             else:
                 raise ValueError(f"{path}:{number}: cannot read '{line}'")
@@ -218,6 +218,20 @@ def main():
                 failures += fail(f"{patch}:{number} uses the tie cell {name}")
             else:
                 used[name] = patch
+
+    # Hold the plan's used marks to the patches
+    marked = set()
+    with open(args.plan) as handle:
+        for line in handle:
+            fields = line.split()
+            if len(fields) > 7 and fields[0] == "cell" and fields[6] == "used":
+                marked.add(fields[1])
+    for name in sorted(marked - set(used)):
+        failures += fail(f"{args.plan} marks {name} used, but no patch given uses it")
+    if marked:
+        for name in sorted(set(used) - marked):
+            failures += fail(f"{name} is used by {used[name]}, but {args.plan} does not mark it")
+        print(f"check_spares: {args.plan} marks {len(marked)} spares used")
 
     # Compare every spare with its plan
     for name, (master, x, y, orient) in sorted(planned.items()):
