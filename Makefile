@@ -336,9 +336,9 @@ check-spares-selftest: $(BUILD)/final.odb
 
 SIGNOFF ?= signoff
 SIGNOFF_CONFIG := signoff/sfs.toml
-CI_SIGNOFF_CHECKS ?= lock,design,bench,coverage,mutants
+CI_SIGNOFF_CHECKS ?= lock,design,bench
 
-.PHONY: release bench bench-wrap check-flow check-flow-selftest derate-views-selftest ci ci-signoff ci-early ci-checks signoff signoff-command own-checks
+.PHONY: release signoff-base bench bench-wrap check-flow check-flow-selftest derate-views-selftest ci ci-signoff ci-early ci-checks signoff signoff-command own-checks
 
 # Every bench run in the simulator, outside the sign-off command
 bench:
@@ -378,8 +378,11 @@ derate-views-selftest:
 		grep -q "derate_views: FAIL" build/derate_views_case.log || { echo "derate-views-selftest: FAIL no FAIL line for $$case"; exit 1; }; \
 	done; echo "derate-views-selftest: every refused derate failed"
 
-# Function, the flow to GDS with its own checks, and the early sign-off
-ci: ci-signoff gds ci-checks ci-early
+# Function, the flow to GDS with its own checks, the early sign-off, and the
+# release patch on the fresh layout
+# The frozen 1.2 RTL's function is run here without its mutants and coverage,
+# which the release's own list runs on the changed RTL.
+ci: ci-signoff gds ci-checks ci-early dither-ci
 
 ci-signoff:
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only $(CI_SIGNOFF_CHECKS) -j 8
@@ -393,20 +396,20 @@ ci-checks: gds
 ci-early: $(BUILD)/placed.odb
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) --early $(BUILD)/placed.def -j 8
 
-# Whole sign-off from a clean build, then the project's own checks
-signoff: gds views
+# Whole sign-off of the release, the 1.2 base with the static dither patch,
+# then the project's own checks on the database it judged
+signoff:
+	$(MAKE) dither-signoff
+
+# Release: the same from an empty build folder with the release bars, and the
+# hand-off views of the patched layout
+release:
+	$(MAKE) dither-release
+
+# Sign-off of a fresh layout of the frozen RTL, judged as the 1.2 base
+signoff-base: gds views
 	$(MAKE) signoff-command
 	$(MAKE) own-checks
-
-# Release: the whole sign-off with the release bars, on a build that starts
-# empty, then the project's own checks on the database it judged and the
-# hand-off views of that same layout
-release:
-	@if [ -e $(BUILD)/synth.v ]; then echo "release: FAIL $(BUILD) is not empty; a release starts from an empty build folder"; exit 1; fi
-	$(MAKE) gds
-	$(MAKE) signoff-command SIGNOFF_ARGS=--release
-	$(MAKE) own-checks
-	$(MAKE) views
 
 # SIGNOFF_ARGS=--record writes the run's figures to runs/signoff.csv
 SIGNOFF_ARGS ?=
