@@ -633,6 +633,31 @@ dict for {name label} $taken {
   puts "metal_eco: [string trim [lindex $spare_lines end]]"
 }
 
+# Report the clock leaf and arrival of each used flop
+# The arrival is read as the flow reads it, against the range of its clock's
+# sinks, at SS and FF in the functional mode.
+set clock_lines {}
+dict for {name label} $taken {
+  set inst [$block findInst $name]
+  if {![[$inst getMaster] isSequential]} {
+    continue
+  }
+  set leaf [plain [[[$inst findITerm CLK] getNet] getName]]
+  set clock [lindex [port_source [[$inst findITerm CLK] getNet]] 0]
+  set pin [sta::find_pin "$name/CLK"]
+  set readings {}
+  foreach corner {slow fast} {
+    if {![info exists sink_arrivals($clock,$corner)]} {
+      set sink_arrivals($clock,$corner) [dict values [clock_arrivals $clock $corner]]
+    }
+    set values $sink_arrivals($clock,$corner)
+    lappend readings [format "%s %.1f ps in %.1f to %.1f" $corner [clock_arrival $pin $clock $corner] \
+      [tcl::mathfunc::min {*}$values] [tcl::mathfunc::max {*}$values]]
+  }
+  lappend clock_lines [format "  %s: %s leaf %s, %s" $name $clock $leaf [join $readings ", "]]
+  puts "metal_eco: [string trim [lindex $clock_lines end]]"
+}
+
 # Write the database, the DEF and the netlist
 save_stage final
 set skipped_masters {}
@@ -706,6 +731,7 @@ dict for {name label} $taken {
   lappend lines "  $name: $label"
 }
 lappend lines "slack through the used spares, worst over every corner and mode" {*}$spare_lines
+lappend lines "clock of each used flop, arrival against the range of its clock's sinks" {*}$clock_lines
 lappend lines \
   "nets touched         [dict size $touched], [llength $created] of them new" \
   "nets rerouted        $rerouted, $neighbours of them untouched neighbours" \
