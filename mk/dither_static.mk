@@ -26,10 +26,14 @@ $(DITHER_SOURCES): $(DITHER_SRC)/patched ;
 # The netlist is the reference of the equivalence checks on the patched layout.
 dither-synth: $(DITHER_LAYOUT)/synth.v
 
+# The flow's own synthesis rule names the same file in sub-makes run with
+# BUILD set to the patched layout, so this rule stands only outside them.
+ifneq ($(BUILD),$(DITHER_LAYOUT))
 $(DITHER_LAYOUT)/synth.v: SYNTH_SOURCES := $(DITHER_SOURCES)
 $(DITHER_LAYOUT)/synth.v: $(DITHER_SRC)/patched $(DITHER_DESIGN) $(CONSTRAINTS) $(SETTINGS) tools/synth.tcl
 	@mkdir -p $(@D)
 	$(call synthesize,$(LANES),$@,$(DITHER_LAYOUT)/synth) 2>&1 | tee $(DITHER_LAYOUT)/synth.log
+endif
 
 # ---------------------------------------------------------------------------
 # The 1.2 base, rebuilt from its own commit
