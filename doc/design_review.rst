@@ -304,3 +304,54 @@ enable against its early clock, the gate's threshold flavour against the SLVT tr
 balance of the gated branch against the rest of the tree are settled by the release run's timing
 and clock reports. The readers of the held outputs were checked in the RTL, but no four-state run
 forces them to X outside a valid lane-cycle.
+
+The static dither change of release 1.3 (FRAME bit 31 ``dither_static`` and ID revision 0x02,
+made in the metal layers of the 1.2 layout) had a review of the same kind before its release,
+from the specification, the change, its RTL and metal patches, the spare plan and the 1.2
+netlist. It worked a FRAME write at the frame start edge under each byte strobe and in either
+order of address and data, the bit across each reset alone, an illegal write with the bit set,
+``dither_enable`` clear with the bit set, the wrap of f, frames that end early, and the spares
+for every new gate and flop. Its own scratch bench, stepping a FRAME write across the frame
+start one core cycle at a time, saw every one of 68 frames take the old or the new settings
+whole. It also proved, outside the project, the next-state function of each register that the
+metal patch touches against the 1.2 netlist. It did not check the patched layout, which the
+release's sign-off judges.
+
+.. list-table:: Findings on the static dither change
+   :header-rows: 1
+   :widths: 5 30 8 22 15 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Resolution
+     - Covered by
+   * - D1
+     - The release's bench and model were not changed with the RTL. On the 1.3 RTL the bench
+       expects ID 0x53460118 and FRAME reads with bit 31 dropped (``test=registers`` reads ID
+       0x53460218, ``test=frames`` reads 0xF0020300 for 0x70020300), and the model predicts the
+       moving pattern in a static frame, so nothing checks the new function.
+     - serious
+     - The bench and model learn the bit, as a patch of the 1.2 bench
+       (``eco/dither_static/bench.patch``).
+     - Fixed in the bench. Every run, seed and check of 1.2 stays.
+     - ``test=registers``, ``test=frames``, ``test=reset_core``, ``test=reset_reg`` on the
+       patched sources, which fail on the 1.2 RTL
+   * - D2
+     - The metal-only rehearsal took revision 0x02 first, so a scratch build of it reads release
+       1.3's ID without FRAME bit 31, and software that checks the revision first would find the
+       write ignored there.
+     - minor
+     - None in the design. The rehearsal is a test case and is never released.
+     - Said in the rehearsal case's README.
+     - None needed (document only)
+   * - D3
+     - ``s_axil_wdata[31]`` had no load in 1.2, so its pin stands at the west end of the south
+       edge, about 131 um from the register file, and no spare lies within the plan's reach of
+       both ends.
+     - minor
+     - The pin drives one spare buffer at the register file over the full distance.
+     - The release's timing judges the wire. No fault was shown.
+     - Slack through ``spare_g21_buf0`` in the metal ECO report, and sign-off's slack and
+       electrical checks of the release run
