@@ -118,8 +118,15 @@ dither-check-slvt:
 	$(TCLSH) scripts/check_slvt.tcl $(DITHER_LAYOUT)/final.v
 
 # Prove the patched netlist equal to the changed RTL
+# The copy that the checker reads names each spare flop after the register
+# that the patch builds with it. The names only guide the pairing of
+# registers, which is proved all the same; without them the search had not
+# ended after 15 minutes, against 2 with them.
 dither-equiv: $(DITHER_SRC)/patched
-	$(MAKE) equiv BUILD=$(DITHER_LAYOUT) SYNTH_SOURCES="$(DITHER_SOURCES)" $(DITHER_KEEP)
+	@mkdir -p $(DITHER_LAYOUT)/equiv_names
+	python3 scripts/name_patch_flops.py $(DITHER)/change.eco $(DITHER_LAYOUT)/final.v $(DITHER_LAYOUT)/equiv_names/final.v
+	$(MAKE) equiv BUILD=$(DITHER_LAYOUT) SYNTH_SOURCES="$(DITHER_SOURCES)" EQUIV_NETLIST=$(DITHER_LAYOUT)/equiv_names/final.v \
+		$(DITHER_KEEP)
 
 # Both slice results on sign-off's DEF and slow-corner extraction
 dither-check-slices:
