@@ -434,7 +434,7 @@ densely as the pattern below.
    * - Bump pad
      - 16 um, feeding its strap along 16 um (9 points 2 um apart)
    * - Feed points
-     - 324 per rail, listed under ``[power]`` in ``signoff/sfs.toml``
+     - 324 per rail, listed under ``[power]`` in ``signoff/sfs_common.toml``
 
 ``scripts/power_sources.py`` writes these points from the power grid stage's DEF. The
 analysis holds the bumps at an ideal supply of 0.7 V. Your grid's own drop to the bumps adds to
