@@ -9,8 +9,8 @@ sfs,hold_slack_ns,0.002157
 sfs,max_delays_ns,5.7407
 sfs,multicycles,3
 sfs,period_ns,0.7407
-sfs,power_mw,126.432
+sfs,power_mw,126.439
 sfs,setup_slack_ns,0.031987
-sfs,synth_cells,58339
-sfs,timed_endpoints,82916
-sfs,wire_length_um,816588
+sfs,synth_cells,58413
+sfs,timed_endpoints,82932
+sfs,wire_length_um,817058
