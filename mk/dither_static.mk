@@ -181,9 +181,9 @@ dither-ci: gds
 	$(SIGNOFF) run $(DITHER)/sfs.toml -D base=$(BUILD) --only $(DITHER_CI_CHECKS) --out build/signoff_dither -j 8
 	$(MAKE) dither-equiv dither-scan-sim dither-check-slvt dither-check-spares dither-lane-gate
 
-# Copy the release's pictures into the documents, as a step of its own
+# Copy the patched layout's picture into the documents, as a step of its own
+# The placement picture stays release 1.2's, whose placement the patch keeps.
 .PHONY: dither-pictures
 dither-pictures:
 	@mkdir -p doc/images
-	cp $(DITHER_BASE)/images/sfs_placed.png doc/images/
 	cp $(DITHER_LAYOUT)/images/sfs_final.png doc/images/

@@ -356,3 +356,30 @@ took while they held.
      - 0
      - 46,134
      - f80b8cf
+   * - First 1.3 patch on the release 1.2 build, the static flag ahead of the Bayer adder (``release_1_3.rst``)
+     - metal ECO
+     - +2.1
+     - 0
+     - +2.1
+     - 0
+     - 0
+     - 46,134
+     - trial
+   * - Release 1.3 record, 1.2 base rebuilt from f80b8cf and patched, SIGNOFF PASS (``release_1_3.rst``)
+     - sign-off
+     - +32.0
+     - 0
+     - +2.2
+     - 0
+     - 0
+     - 46,134
+     - dddaeac
+   * - Release 1.3, SIGNOFF PASS with the release bars (``release_1_3.rst``)
+     - sign-off
+     - +32.0
+     - 0
+     - +2.2
+     - 0
+     - 0
+     - 46,134
+     - d5d4fb9
