@@ -883,10 +883,9 @@ Every flip-flop except the four asynchronous-clear stages of the reset synchroni
 flip-flop, stitched into 16 chains whose lengths differ by at most one. A metal-only fix that
 adds a flip-flop puts it into the nearest chain of its clock, so the chains of such a layout may
 differ by one more flop for every flip-flop the fix added. Unused spare flip-flops are in no
-chain (section Spare cells). Shift runs at 200 MHz on
-both clock ports with ``scan_en`` high, and the tester holds both resets inactive during shift.
-The clock gates are the kit's ICG behind ``sfs_clock_gate``, with their test enable on
-``scan_en``. A lockup latch sits wherever a chain passes from one clock to the other. The scan
+chain (section Spare cells). Shift runs at 200 MHz on both clock ports with ``scan_en`` high,
+and the tester holds both resets inactive during shift. The clock gates are the kit's ICG behind
+``sfs_clock_gate``, with their test enable on ``scan_en``. A lockup latch sits wherever a chain passes from one clock to the other. The scan
 ports are in the RTL with ``scan_out`` tied low, and the layout flow swaps the flip-flops and
 stitches the chains after placement.
 
