@@ -121,6 +121,7 @@ module sfs_frontend #(
     .dither_enable     (frame[28]),
     .plane_rotate      (frame[29]),
     .pair_rotate       (frame[30]),
+    .dither_static     (frame[31]),
     .run               (run),
     .pixel_ready       (pixel_ready),
     .pixel_begin       (pixel_begin),

@@ -13,6 +13,7 @@ module sfs_issue #(
   input  logic                dither_enable,
   input  logic                plane_rotate,
   input  logic                pair_rotate,
+  input  logic                dither_static,
   output logic                run,
 
   input  logic                pixel_ready,
@@ -66,6 +67,7 @@ module sfs_issue #(
   logic               dither_q;
   logic               plane_rotate_q;
   logic               pair_rotate_q;
+  logic               dither_static_q;
   logic               half_any;
   logic               half_choice;
 
@@ -75,6 +77,7 @@ module sfs_issue #(
   logic               frame_dither;
   logic               frame_plane_rotate;
   logic               frame_pair_rotate;
+  logic               frame_dither_static;
 
   // Framing state
   logic               in_frame;
@@ -121,6 +124,8 @@ module sfs_issue #(
   logic               start_dither;
   logic               start_plane_rotate;
   logic               start_pair_rotate;
+  logic               start_dither_static;
+  logic [5:0]         start_phase;
 
   // Lane-cycle pipeline to E1
   logic               valid_m1;
@@ -159,6 +164,7 @@ module sfs_issue #(
     dither_q <= dither_enable;
     plane_rotate_q <= plane_rotate;
     pair_rotate_q <= pair_rotate;
+    dither_static_q <= dither_static;
   end
 
   // Classify the heads
@@ -274,6 +280,10 @@ module sfs_issue #(
   assign start_dither = frame_start ? dither_q : frame_dither;
   assign start_plane_rotate = frame_start ? plane_rotate_q : frame_plane_rotate;
   assign start_pair_rotate = frame_start ? pair_rotate_q : frame_pair_rotate;
+  assign start_dither_static = frame_start ? dither_static_q : frame_dither_static;
+
+  // Take the dither pattern of frame 0 in a static frame
+  assign start_phase = start_dither_static ? 6'd0 : start_low;
 
   // Step the framing state
   always_ff @(posedge clk) begin
@@ -337,6 +347,7 @@ module sfs_issue #(
       frame_dither <= dither_q;
       frame_plane_rotate <= plane_rotate_q;
       frame_pair_rotate <= pair_rotate_q;
+      frame_dither_static <= dither_static_q;
       frame_low <= frame_count[5:0];
       frame_mod10 <= count_mod10;
     end
@@ -427,8 +438,8 @@ module sfs_issue #(
         half_m1 <= lane_start ? half_choice : row_half;
       end
       if (lane_start) begin
-        bayer_row_m1 <= start_row[2:0] + start_low[2:0];
-        bayer_col_m1 <= start_low[5:3];
+        bayer_row_m1 <= start_row[2:0] + start_phase[2:0];
+        bayer_col_m1 <= start_phase[5:3];
         dither_m1 <= start_dither;
       end
       if (valid_m1) begin
