@@ -13,7 +13,11 @@ package sfs_model_pkg;
   localparam int COEF_FRAME_ERROR = 2;
   localparam int SETTING_ERROR = 3;
 
+  // Register values
+  localparam logic [31:0] ID_VALUE = {16'h5346, 8'h02, 8'(LANES)};
   localparam logic [31:0] FRAME_RESET = 32'h7870_5A00;
+  localparam logic [31:0] FRAME_WRITABLE = 32'hFFFF_FFFF;
+  localparam int DITHER_STATIC = 31;
 
   // Bayer matrix, row by row
   localparam int BAYER [64] = '{
@@ -37,7 +41,7 @@ package sfs_model_pkg;
   endfunction
 
   function automatic logic [31:0] frame_value(int row_length, int rows, bit dither, bit plane_rotate,
-                                              bit pair_rotate);
+                                              bit pair_rotate, bit dither_static = 0);
     logic [31:0] value;
     value = '0;
     value[14:0] = row_length[14:0];
@@ -45,7 +49,17 @@ package sfs_model_pkg;
     value[28] = dither;
     value[29] = plane_rotate;
     value[30] = pair_rotate;
+    value[DITHER_STATIC] = dither_static;
     return value;
+  endfunction
+
+  // Merge a FRAME write into the old value byte by byte
+  function automatic logic [31:0] frame_merge(logic [31:0] old_value, logic [31:0] data, logic [3:0] strobe);
+    logic [31:0] mask;
+    for (int b = 0; b < 4; b++) begin
+      mask[8 * b +: 8] = strobe[b] ? 8'hFF : 8'h00;
+    end
+    return ((old_value & ~mask) | (data & mask)) & FRAME_WRITABLE;
   endfunction
 
   function automatic bit frame_legal(logic [31:0] value);
@@ -215,6 +229,7 @@ package sfs_model_pkg;
     int row_length;
     int rows_per_frame;
     bit dither;
+    bit dither_static;
     bit plane_rotate;
     bit pair_rotate;
     sfs_row current_row;
@@ -273,6 +288,7 @@ package sfs_model_pkg;
       copy.row_length = row_length;
       copy.rows_per_frame = rows_per_frame;
       copy.dither = dither;
+      copy.dither_static = dither_static;
       copy.plane_rotate = plane_rotate;
       copy.pair_rotate = pair_rotate;
       copy.current_row = current_row == null ? null : current_row.clone();
@@ -305,6 +321,7 @@ package sfs_model_pkg;
       row_length = frame_row_length(FRAME_RESET);
       rows_per_frame = frame_rows(FRAME_RESET);
       dither = 1;
+      dither_static = 0;
       plane_rotate = 1;
       pair_rotate = 1;
       current_row = null;
@@ -355,6 +372,7 @@ package sfs_model_pkg;
       row_length = frame_row_length(settings);
       rows_per_frame = frame_rows(settings);
       dither = settings[28];
+      dither_static = settings[DITHER_STATIC];
       plane_rotate = settings[29];
       pair_rotate = settings[30];
       in_frame = 1;
@@ -402,8 +420,9 @@ package sfs_model_pkg;
       lane_cycle = 0;
     endfunction
 
+    // A static frame takes the thresholds of frame 0, while the rotation and the pair order follow the frame count
     function int threshold(int column);
-      return dither ? bayer_threshold(current_row.row, column, frame) : 0;
+      return dither ? bayer_threshold(current_row.row, column, dither_static ? 0 : frame) : 0;
     endfunction
 
     // Complete the row with lane-cycles of code 0 and word 0
