@@ -28,7 +28,7 @@ proc open_stage {previous} {
   global build_dir
   read_libraries
   read_db $build_dir/$previous.odb
-  read_sdc constraints/sfs_func.sdc
+  read_sdc $::flow_constraints
   source $::platform_dir/setRC.tcl
   bar_cells
   puts "stage: opened $build_dir/$previous.odb"

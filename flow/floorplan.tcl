@@ -11,7 +11,7 @@ foreach file [concat [cell_lefs $vt_layout] $macro_lefs] {
 read_libraries
 read_verilog $build_dir/synth.v
 link_design sfs
-read_sdc constraints/sfs_func.sdc
+read_sdc $flow_constraints
 bar_cells
 
 # Sum the cell and macro areas

@@ -7,6 +7,11 @@ set lef_dir $platform_dir/lef
 set tech_lef $lef_dir/asap7_tech_1x_201209.lef
 set site_name asap7sc7p5t
 
+# Speed grade
+# One layout serves both grades, so every stage times it at the faster one,
+# whose constraints differ from the slower grade's only in the periods.
+set flow_constraints constraints/sfs_1500_func.sdc
+
 # Threshold flavours
 # Synthesis maps to LVT and RVT. SLVT cells are read by the layout so that timing
 # repair after the clock tree may use them, and stay barred until then.

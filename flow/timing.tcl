@@ -32,7 +32,7 @@ proc open_stage_corners {previous tree_built} {
 proc read_constraints {} {
   global vt_layout macro_libraries
   set_mode func
-  read_sdc constraints/sfs_func.sdc
+  read_sdc $::flow_constraints
   read_sdc -mode shift constraints/sfs_shift.sdc
   if {"shift_slow" ni [lmap scene [sta::scenes] { $scene name }]} {
     define_scene shift_slow -mode shift -liberty [concat [slow_libraries $vt_layout] $macro_libraries]
