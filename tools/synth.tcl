@@ -53,8 +53,8 @@ set_keep_hierarchy -ports sfs_lane
 read_rtl -top sfs -parameter LANES=$lanes {*}$sources
 set_reset_inputs {rst_core_n rst_reg_n}
 
-# Constrain at the functional clock
-read_sdc -read_dir /opt/signoff constraints/sfs_func.sdc
+# Constrain at the faster grade's functional clock
+read_sdc -read_dir /opt/signoff $flow_constraints
 
 # Keep the clock gates of the wrapper, also one that is always open
 set gates [get_cells -hierarchical *u_icg]
