@@ -21,3 +21,8 @@ simulate_gates = $(SIM_TOOL) sim -nospecify --timescale 1ns/1ps --top $(1)
 
 # Simulation of the RTL with the same bench: $(call simulate_rtl,TOP)
 simulate_rtl = $(SIM_TOOL) sim --timescale 1ns/1ps --top $(1)
+
+# Unit testbench from a file list, with a cell model library and one seed:
+# $(call simulate_bench,TOP,FILE_LIST,CELL_LIBRARY,SEED)
+simulate_bench = $(SIM_TOOL) sim --timescale 1ns/1ps --threads 1 --build-threads 2 --seed $(4) \
+	--top $(1) -f $(2) -v $(3)
