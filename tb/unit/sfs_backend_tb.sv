@@ -10,6 +10,10 @@ module sfs_backend_tb;
   localparam int ISSUE_TO_E6 = 6;
   localparam longint WATCHDOG = 40000;
 
+  // A reset pin held low for its minimum of four cycles keeps reset high for four edges
+  // before reset_n_async rises, so the plane-write port is zero when its gates open.
+  localparam int RESET_CYCLES = 4;
+
   localparam int SINK_RANDOM = 0;
   localparam int SINK_ALWAYS = 1;
   localparam int SINK_HALF = 2;
@@ -607,7 +611,7 @@ module sfs_backend_tb;
     longest_rows_sent = 0;
     clear_plan();
     keep_outputs();
-    core_reset(0);
+    core_reset(RESET_CYCLES);
 
     $display("[%0d] phase random: short rows, random sink, bubbles, lone rows", cycle);
     sink_mode = SINK_RANDOM;
@@ -619,7 +623,7 @@ module sfs_backend_tb;
     plan_frames(6, 1'b0, 0);
     reset_cycle = 1500 + $urandom_range(0, 1500);
     run_traffic("before reset", longint'(reset_cycle));
-    core_reset(0);
+    core_reset(RESET_CYCLES);
     frame_count = 0;
     plan_frames(12, 1'b0, 0);
     run_traffic("after reset", 0);
@@ -631,7 +635,7 @@ module sfs_backend_tb;
     run_traffic("stall", 0);
 
     $display("[%0d] phase ready: 23,040-subpixel rows, sink always ready", cycle);
-    core_reset(0);
+    core_reset(RESET_CYCLES);
     sink_mode = SINK_ALWAYS;
     bubble_percent = 0;
     plan_frames(1, 1'b1, 10);
@@ -639,7 +643,7 @@ module sfs_backend_tb;
     report_pairs("pair_cycles_ready");
 
     $display("[%0d] phase half: 23,040-subpixel rows, one-in-two sink", cycle);
-    core_reset(0);
+    core_reset(RESET_CYCLES);
     sink_mode = SINK_HALF;
     plan_frames(1, 1'b1, 10);
     run_traffic("half", 0);
@@ -653,9 +657,10 @@ module sfs_backend_tb;
       fail("a planned case was not reached");
     end
     if (errors == 0) begin
-      $display("PASS sfs_backend_tb after %0d cycles", cycle);
+      $display("sfs_backend_tb: PASS after %0d cycles", cycle);
     end else begin
-      $display("FAIL sfs_backend_tb with %0d errors", errors);
+      $display("sfs_backend_tb: FAIL, %0d errors", errors);
+      $error("sfs_backend_tb failed");
     end
     $finish;
   end

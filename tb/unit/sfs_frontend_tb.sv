@@ -326,6 +326,18 @@ module sfs_frontend_tb;
     return wrong;
   endfunction
 
+  // Check the tail of a beat that a mid-row frame start splits
+  // The head lane-cycle turns to fill, but the beat ahead of the frame start has issued, so a
+  // tlast among the head groups is an error on either stream.
+  function automatic bit split_last(input bit coef, input int head);
+    bit last;
+    last = 1'b0;
+    for (int i = 0; i < GROUPS; i++) begin
+      last |= group_last(coef, head + i);
+    end
+    return last;
+  endfunction
+
   // Emit one lane-cycle of the model
   function automatic void model_lane(input bit fill, input bit row_start);
     lane_t lane;
@@ -451,14 +463,21 @@ module sfs_frontend_tb;
       if (any_start(1'b0, model_pixel) || any_start(1'b1, model_coef)) begin
         bit pixel_any;
         bit coef_any;
+        bit pixel_split_last;
+        bit coef_split_last;
         pixel_any = any_start(1'b0, model_pixel);
         coef_any = any_start(1'b1, model_coef);
+        pixel_split_last = split_last(1'b0, model_pixel);
+        coef_split_last = split_last(1'b1, model_coef);
         model_filling = 1;
         model_lane(1'b1, 1'b0);
         if (pixel_any) begin
           expect_pixel_frame.push_back(expect_lanes.size());
         end
-        if (coef_any) begin
+        if (pixel_split_last) begin
+          expect_pixel_tlast.push_back(expect_lanes.size());
+        end
+        if (coef_any || coef_split_last) begin
           expect_coef_frame.push_back(expect_lanes.size());
         end
         if (model_rows % 2 == 1) begin
@@ -1044,9 +1063,9 @@ module sfs_frontend_tb;
     report_rate("long-ahead", first);
 
     if (errors == 0) begin
-      $display("sfs_frontend_tb: 1 passed, 0 failed");
+      $display("sfs_frontend_tb: PASS");
     end else begin
-      $display("sfs_frontend_tb: 0 passed, 1 failed (%0d errors)", errors);
+      $display("sfs_frontend_tb: FAIL, %0d errors", errors);
       $error("sfs_frontend_tb failed");
     end
     $finish;

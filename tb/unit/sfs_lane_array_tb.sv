@@ -320,10 +320,10 @@ module sfs_lane_array_tb;
       $display("ERROR no lane-cycle was checked");
     end
     if (errors == 0) begin
-      $display("PASS");
+      $display("sfs_lane_array_tb: PASS");
       $finish;
     end else begin
-      $display("FAIL: %0d errors", errors);
+      $display("sfs_lane_array_tb: FAIL, %0d errors", errors);
       $fatal(1, "lane array results differ from the reference");
     end
   end

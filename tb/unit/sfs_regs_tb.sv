@@ -4,7 +4,8 @@ module sfs_regs_tb;
 
   localparam int LANES = 24;
   localparam int HALF_PERIOD = 741;
-  localparam logic [30:0] FRAME_RESET = {1'b1, 1'b1, 1'b1, 13'd4320, 15'd23040};
+  localparam logic [31:0] ID_VALUE = {16'h5346, 8'h02, 8'(LANES)};
+  localparam logic [31:0] FRAME_RESET = {1'b0, 1'b1, 1'b1, 1'b1, 13'd4320, 15'd23040};
 
   logic        clk = 1'b0;
   logic        rst_pin_n = 1'b1;
@@ -87,7 +88,7 @@ module sfs_regs_tb;
 
   // Reference model state
   logic        model_enable;
-  logic [30:0] model_frame;
+  logic [31:0] model_frame;
   logic [3:0]  model_status;
   logic        model_address_held;
   logic        model_data_held;
@@ -118,9 +119,9 @@ module sfs_regs_tb;
 
   function automatic logic [31:0] model_read(input logic [11:0] address);
     case (address[11:2])
-      10'd0: return {16'h5346, 8'h01, 8'(LANES)};
+      10'd0: return ID_VALUE;
       10'd1: return {31'd0, model_enable};
-      10'd2: return {1'b0, model_frame};
+      10'd2: return model_frame;
       10'd3: return {28'd0, model_status};
       10'd4: return frame_count;
       10'd5: return {19'd0, row_count};
@@ -199,7 +200,7 @@ module sfs_regs_tb;
       check_equal("rvalid", {31'd0, rvalid}, {31'd0, model_rvalid});
       check_equal("rdata", rdata, model_rvalid ? model_rdata : 32'd0);
       check_equal("enable", {31'd0, enable}, {31'd0, model_enable});
-      check_equal("frame", frame, {1'b0, model_frame});
+      check_equal("frame", frame, model_frame);
     end
 
     // Step the model once the synchronous reset has ended
@@ -244,9 +245,9 @@ module sfs_regs_tb;
             end
           end
           10'd2: begin
-            merged = ({1'b0, model_frame} & ~byte_mask(write_strobe)) | (write_data & byte_mask(write_strobe));
+            merged = (model_frame & ~byte_mask(write_strobe)) | (write_data & byte_mask(write_strobe));
             if (frame_is_legal(merged[30:0])) begin
-              model_frame = merged[30:0];
+              model_frame = merged;
             end else begin
               status_set[3] = 1'b1;
               count_setting_errors++;
@@ -382,9 +383,9 @@ module sfs_regs_tb;
   // Directed checks
   task automatic test_reset_values();
     $display("sfs_regs_tb: reset values and read-only registers");
-    expect_read(12'h000, 32'h5346_0118, "ID");
+    expect_read(12'h000, ID_VALUE, "ID");
     expect_read(12'h004, 32'h0000_0000, "CTRL after reset");
-    expect_read(12'h008, {1'b0, FRAME_RESET}, "FRAME after reset");
+    expect_read(12'h008, FRAME_RESET, "FRAME after reset");
     expect_read(12'h00C, 32'h0000_0000, "STATUS after reset");
     frame_count = 32'hA5C3_0F01;
     row_count = 13'h1ABC;
@@ -392,8 +393,8 @@ module sfs_regs_tb;
     expect_read(12'h014, 32'h0000_1ABC, "ROW_COUNT");
     expect_read(12'h018, 32'h0000_0000, "unmapped 0x018");
     expect_read(12'hFFC, 32'h0000_0000, "unmapped 0xFFC");
-    expect_read(12'h003, 32'h5346_0118, "ID at 0x003");
-    expect_read(12'h00B, {1'b0, FRAME_RESET}, "FRAME at 0x00B");
+    expect_read(12'h003, ID_VALUE, "ID at 0x003");
+    expect_read(12'h00B, FRAME_RESET, "FRAME at 0x00B");
   endtask
 
   task automatic test_control();
@@ -407,7 +408,7 @@ module sfs_regs_tb;
     write_register(12'h004, 32'h0000_0001, 4'b1111, 0, 4, 3);
     expect_read(12'h004, 32'h0000_0001, "CTRL data first");
     write_register(12'h000, 32'h0000_0000);
-    expect_read(12'h000, 32'h5346_0118, "ID after write");
+    expect_read(12'h000, ID_VALUE, "ID after write");
     write_register(12'h020, 32'hFFFF_FFFF);
     write_register(12'h014, 32'hFFFF_FFFF);
     expect_read(12'h004, 32'h0000_0001, "CTRL after unmapped writes");
@@ -421,7 +422,7 @@ module sfs_regs_tb;
     expect_read(12'h008, value, "FRAME minimum geometry");
     value = {1'b1, 1'b1, 1'b0, 1'b1, 13'd8190, 15'd32256};
     write_register(12'h008, value);
-    expect_read(12'h008, {1'b0, value[30:0]}, "FRAME maximum geometry, bit 31 reads 0");
+    expect_read(12'h008, value, "FRAME maximum geometry with dither_static");
     expect_read(12'h00C, 32'h0000_0000, "STATUS after legal frames");
 
     // Reject each illegal field
@@ -434,23 +435,33 @@ module sfs_regs_tb;
     write_register(12'h008, {4'b0000, 13'd0, 15'd1536});
     write_register(12'h008, {4'b0000, 13'd3, 15'd1536});
     write_register(12'h008, {4'b0000, 13'd8191, 15'd1536});
-    expect_read(12'h008, {1'b0, value[30:0]}, "FRAME unchanged after illegal writes");
+    expect_read(12'h008, value, "FRAME unchanged after illegal writes");
     expect_read(12'h00C, 32'h0000_0008, "setting_error set");
     write_register(12'h00C, 32'h0000_0008);
     expect_read(12'h00C, 32'h0000_0000, "setting_error cleared");
 
     // Merge partial strobes before the check
     write_register(12'h008, 32'h0000_0000, 4'b0001);
-    expect_read(12'h008, {1'b0, value[30:0]}, "FRAME byte 0 of zero is legal and unchanged");
+    expect_read(12'h008, value, "FRAME byte 0 of zero is legal and unchanged");
     write_register(12'h008, 32'h0000_0100, 4'b0010);
-    expect_read(12'h008, {1'b0, value[30:0]}, "FRAME illegal merged row length");
+    expect_read(12'h008, value, "FRAME illegal merged row length");
     expect_read(12'h00C, 32'h0000_0008, "setting_error from merged value");
     write_register(12'h008, 32'h0000_0300, 4'b0010);
-    expect_read(12'h008, {1'b0, value[30:16], 16'h0300} & 32'h7FFF_FFFF, "FRAME byte 1 only");
+    expect_read(12'h008, {value[31:16], 16'h0300}, "FRAME byte 1 only");
     write_register(12'h008, 32'h0000_0000, 4'b0000);
-    expect_read(12'h008, {1'b0, value[30:16], 16'h0300} & 32'h7FFF_FFFF, "FRAME no strobes");
+    expect_read(12'h008, {value[31:16], 16'h0300}, "FRAME no strobes");
+
+    // Write dither_static under its own byte strobe, outside the legality check
+    write_register(12'h008, {1'b0, value[30:24], 24'h000000}, 4'b1000);
+    expect_read(12'h008, {1'b0, value[30:16], 16'h0300}, "FRAME dither_static cleared by byte 3");
+    write_register(12'h008, {1'b1, value[30:16], 16'h0300}, 4'b0111);
+    expect_read(12'h008, {1'b0, value[30:16], 16'h0300}, "FRAME dither_static not written without byte 3");
+    write_register(12'h00C, 32'h0000_0008);
+    write_register(12'h008, {1'b1, 3'b000, 13'd3, 15'd1536});
+    expect_read(12'h008, {1'b0, value[30:16], 16'h0300}, "FRAME dither_static unchanged by an illegal write");
+    expect_read(12'h00C, 32'h0000_0008, "setting_error with dither_static");
     write_register(12'h00C, 32'h0000_000F);
-    write_register(12'h008, {1'b0, FRAME_RESET});
+    write_register(12'h008, FRAME_RESET);
   endtask
 
   task automatic test_status();
@@ -503,7 +514,7 @@ module sfs_regs_tb;
       write_register(12'h008, {4'b0000, 13'd2, 15'd768});
       read_register(12'h008, data);
     join
-    check_equal("FRAME read beside its write", data, {1'b0, FRAME_RESET});
+    check_equal("FRAME read beside its write", data, FRAME_RESET);
     expect_read(12'h008, {4'b0000, 13'd2, 15'd768}, "FRAME after the write");
   endtask
 
@@ -550,7 +561,7 @@ module sfs_regs_tb;
       wvalid = 1'b0;
       arvalid = 1'b0;
       @(posedge clk);
-      check_equal("FRAME read right after reset", rdata, {1'b0, FRAME_RESET});
+      check_equal("FRAME read right after reset", rdata, FRAME_RESET);
       #1;
       bready = 1'b0;
       rready = 1'b0;
