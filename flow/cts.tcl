@@ -283,6 +283,20 @@ foreach lane $lanes {
   }
 }
 set spine_x [free_column $spine_x $spine_rows $spine_width]
+
+# Open the column that placement kept for the spine
+set spine_box [lane_spine_box]
+set opened 0
+foreach blockage [$block getBlockages] {
+  set box [$blockage getBBox]
+  if {[list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] eq $spine_box} {
+    odb::dbBlockage_destroy $blockage
+    incr opened
+  }
+}
+if {$opened != 1} {
+  error "cts: $opened blockages found on the lane spine column"
+}
 set spine_count 0
 
 proc build_spine {first count fanouts} {

@@ -45,6 +45,11 @@ foreach lane $lanes {
 }
 keep_lane_nets global_place
 
+# Block the column of the lane spine
+set spine_blockage [odb::dbBlockage_create $block {*}[lane_spine_box]]
+set box [$spine_blockage getBBox]
+puts [format "global_place: lane spine column blocked from %.3f to %.3f um" [microns [$box xMin]] [microns [$box xMax]]]
+
 # Spread the cells by timing and routing demand
 global_placement -timing_driven -routability_driven -density $place_density
 
