@@ -45,7 +45,7 @@ $(BUILD)/floorplan.odb: $(BUILD)/synth.v flow/floorplan.tcl $(SETTINGS) $(CONSTR
 	$(call TIME,floorplan) $(call layout_stage,flow/floorplan.tcl) 2>&1 | tee $(BUILD)/floorplan.log | $(PROGRESS)
 
 $(BUILD)/macros.odb: $(BUILD)/floorplan.odb
-$(BUILD)/pins.odb: $(BUILD)/macros.odb
+$(BUILD)/pins.odb: $(BUILD)/macros.odb flow/pin_places.txt
 $(BUILD)/taps.odb: $(BUILD)/pins.odb
 $(BUILD)/pdn.odb: $(BUILD)/taps.odb
 $(BUILD)/scan.odb: $(BUILD)/pdn.odb

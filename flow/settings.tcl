@@ -94,7 +94,10 @@ set macro_pair_gap 0.108
 
 # Pins
 # Each group of ports takes a stretch of one edge, given as shares of that
-# edge's length from its south or west end.
+# edge's length from its south or west end. The pins were placed so up to
+# release 1.3, and every later layout takes those places from pin_places, so
+# that the die and pins stay the same for both speed grades.
+set pin_places flow/pin_places.txt
 set pin_sides {
   {s_pix_*}                                 left   0.0  0.5
   {s_coef_*}                                left   0.5  1.0
@@ -103,8 +106,6 @@ set pin_sides {
   {s_axil_*}                                bottom 0.03 0.5
   {scan_*}                                  bottom 0.5  1.0
 }
-set pin_layers_horizontal {M4 M6}
-set pin_layers_vertical {M5}
 set pin_layers_allowed {M4 M5 M6}
 
 # Routing layers
