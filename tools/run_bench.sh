@@ -33,7 +33,11 @@ while [ $# -gt 0 ]; do
   esac
 done
 
-period_ns=0.7407
+# Core clock period of the design list's grade
+period_ns=$(python3 -c 'import json, sys; print([clock["period_ns"] for clock in json.load(open(sys.argv[1]))["clocks"] if clock["port"] == "clk_core"][0])' "$design") || {
+  echo "cannot read the core clock period from $design"
+  exit 1
+}
 if [ -z "$work" ]; then
   work=build/bench/$simulator
   if [ -n "$defines" ]; then
