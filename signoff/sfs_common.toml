@@ -1,13 +1,4 @@
-# Shungite-SFS sign-off settings shared by the 1.2 base and the release
-
-# operating modes
-[[mode]]
-name = "func"
-sdc = ["constraints/sfs_func.sdc"]
-
-[[mode]]
-name = "shift"
-sdc = ["constraints/sfs_shift.sdc"]
+# Shungite-SFS sign-off settings shared by both speed grades
 
 # port drivers and loads, and the stream handshakes that the limits leave out
 [[timing.port]]
