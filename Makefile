@@ -11,6 +11,7 @@ LANES ?= 24
 SYNTH_SOURCES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 CONSTRAINTS := $(wildcard constraints/*.sdc)
 SETTINGS := flow/settings.tcl flow/common.tcl
+PIN_PLACES := flow/pin_places.txt
 OPENROAD ?= openroad
 TCLSH ?= tclsh
 
@@ -45,7 +46,7 @@ $(BUILD)/floorplan.odb: $(BUILD)/synth.v flow/floorplan.tcl $(SETTINGS) $(CONSTR
 	$(call TIME,floorplan) $(call layout_stage,flow/floorplan.tcl) 2>&1 | tee $(BUILD)/floorplan.log | $(PROGRESS)
 
 $(BUILD)/macros.odb: $(BUILD)/floorplan.odb
-$(BUILD)/pins.odb: $(BUILD)/macros.odb flow/pin_places.txt
+$(BUILD)/pins.odb: $(BUILD)/macros.odb $(PIN_PLACES)
 $(BUILD)/taps.odb: $(BUILD)/pins.odb
 $(BUILD)/pdn.odb: $(BUILD)/taps.odb
 $(BUILD)/scan.odb: $(BUILD)/pdn.odb
@@ -244,7 +245,11 @@ TOP_WORK ?= build/top
 TOP_VIEWS ?= $(BUILD)/views
 TOP_TOLERANCE ?= 10
 
-top_session = TOP_SIDE=$(1) TOP_CORNER=$(2) TOP_WORK=$(TOP_WORK) TOP_VIEWS=$(TOP_VIEWS) $(4) \
+TOP_CONSTRAINTS ?= constraints/sfs_func.sdc
+TOP_PERIOD ?= 740.7
+
+top_session = TOP_SIDE=$(1) TOP_CORNER=$(2) TOP_WORK=$(TOP_WORK) TOP_VIEWS=$(TOP_VIEWS) TOP_CONSTRAINTS=$(TOP_CONSTRAINTS) \
+	TOP_PERIOD=$(TOP_PERIOD) $(4) \
 	$(call layout_stage,scripts/check_top.tcl) > $(TOP_WORK)/$(3).log 2>&1 || grep -h FAIL $(TOP_WORK)/$(3).log
 
 .PHONY: check-top check-top-selftest
@@ -335,10 +340,9 @@ check-spares-selftest: $(BUILD)/final.odb
 # ---------------------------------------------------------------------------
 
 SIGNOFF ?= signoff
-SIGNOFF_CONFIG := signoff/sfs.toml
 CI_SIGNOFF_CHECKS ?= lock,design,bench
 
-.PHONY: release signoff-base bench bench-wrap check-flow check-flow-selftest derate-views-selftest ci ci-signoff ci-early ci-checks signoff signoff-command own-checks
+.PHONY: release bench bench-wrap check-flow check-flow-selftest derate-views-selftest ci ci-signoff ci-early ci-checks signoff signoff-command own-checks check-pins check-pins-selftest
 
 # Every bench run in the simulator, outside the sign-off command
 bench:
@@ -378,49 +382,86 @@ derate-views-selftest:
 		grep -q "derate_views: FAIL" build/derate_views_case.log || { echo "derate-views-selftest: FAIL no FAIL line for $$case"; exit 1; }; \
 	done; echo "derate-views-selftest: every refused derate failed"
 
-# Function, the flow to GDS with its own checks, the early sign-off, and the
-# release patch on the fresh layout
-# The frozen 1.2 RTL's function is run here without its mutants and coverage,
-# which the release's own list runs on the changed RTL.
-ci: ci-signoff gds ci-checks ci-early dither-ci
+# Speed grades
+# One layout is signed off at both grades, each by its own configuration:
+# signoff/sfs.toml at 1.35 GHz and signoff/sfs_1500.toml at 1.5 GHz.
+GRADES := sfs sfs_1500
+GRADE ?= sfs_1500
+grade_constraints = $(if $(filter sfs_1500,$(1)),constraints/sfs_1500_func.sdc,constraints/sfs_func.sdc)
+grade_period = $(if $(filter sfs_1500,$(1)),666.6,740.7)
+
+# Function of both grades, the flow to GDS with its own checks, and the early
+# sign-off of both grades on the placed layout
+# Coverage and mutants depend on the RTL and the bench alone, so they run once,
+# with the faster grade's clocks.
+CI_FUNCTION_CHECKS ?= coverage,mutants
+
+ci: ci-signoff gds ci-checks ci-early
 
 ci-signoff:
-	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only $(CI_SIGNOFF_CHECKS) -j 8
+	$(SIGNOFF) run signoff/sfs.toml --only $(CI_SIGNOFF_CHECKS) --out build/ci_signoff/sfs -j 8
+	$(SIGNOFF) run signoff/sfs_1500.toml --only $(CI_SIGNOFF_CHECKS),$(CI_FUNCTION_CHECKS) --out build/ci_signoff/sfs_1500 -j 8
 
 ci-checks: gds
-	$(MAKE) bench-wrap check-flow check-flow-selftest check-floorplan check-floorplan-selftest \
-		scan-sim scan-sim-selftest check-slvt check-slvt-selftest check-slices equiv \
-		check-spares check-spares-selftest lane-gate lane-gate-selftest metal-eco-selftest \
-		derate-views-selftest power-classes-selftest views check-top ECO_BASE=$(BUILD)
+	$(MAKE) bench-wrap check-flow check-flow-selftest check-floorplan check-floorplan-selftest check-pins check-pins-selftest \
+		scan-sim scan-sim-selftest check-slvt check-slvt-selftest equiv check-spares check-spares-selftest \
+		lane-gate lane-gate-selftest metal-eco-selftest derate-views-selftest power-classes-selftest \
+		unit-benches unit-benches-selftest views ECO_BASE=$(BUILD)
+	$(MAKE) -k $(addprefix ci-grade-,$(GRADES))
+
+# Slice results and boundary timing of one grade on the flow's own database
+ci-grade-%:
+	$(MAKE) check-slices SLICES_CONSTRAINTS=$(call grade_constraints,$*) SLICES_WORK=build/slices/$*
+	$(MAKE) check-top TOP_CONSTRAINTS=$(call grade_constraints,$*) TOP_PERIOD=$(call grade_period,$*) TOP_WORK=build/top/$*
 
 ci-early: $(BUILD)/placed.odb
-	$(SIGNOFF) run $(SIGNOFF_CONFIG) --early $(BUILD)/placed.def -j 8
+	$(SIGNOFF) run signoff/sfs.toml --early $(BUILD)/placed.def --out build/ci_early/sfs -j 8
+	$(SIGNOFF) run signoff/sfs_1500.toml --early $(BUILD)/placed.def --out build/ci_early/sfs_1500 -j 8
 
-# Whole sign-off of the release, the 1.2 base with the static dither patch,
-# then the project's own checks on the database it judged
-signoff:
-	$(MAKE) dither-signoff
+# Whole sign-off of both grades on one layout, each followed by the project's
+# own checks on the database that it judged
+signoff: gds views
+	$(MAKE) -k $(addprefix signoff-grade-,$(GRADES))
+
+signoff-grade-%:
+	$(MAKE) signoff-command GRADE=$*
+	$(MAKE) own-checks GRADE=$*
 
 # Release: the same from an empty build folder with the release bars, and the
-# hand-off views of the patched layout
+# hand-off views of that layout
 release:
-	$(MAKE) dither-release
-
-# Sign-off of a fresh layout of the frozen RTL, judged as the 1.2 base
-signoff-base: gds views
-	$(MAKE) signoff-command
-	$(MAKE) own-checks
+	@if [ -n "$$(ls -A build 2>/dev/null)" ]; then echo "release: FAIL build/ is not empty; a release starts from an empty build folder"; exit 1; fi
+	$(MAKE) gds
+	$(MAKE) views
+	$(MAKE) -k $(addprefix signoff-grade-,$(GRADES)) SIGNOFF_ARGS=--release
 
 # SIGNOFF_ARGS=--record writes the run's figures to runs/signoff.csv
 SIGNOFF_ARGS ?=
+SIGNOFF_JOBS ?= 6
 
 signoff-command:
-	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j 4 $(SIGNOFF_ARGS)
+	$(SIGNOFF) run signoff/$(GRADE).toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS)
 
+# The own checks of one grade on the database that sign-off judged
 own-checks:
-	$(MAKE) -k bench-wrap check-flow check-floorplan scan-sim four-state check-slvt equiv check-top check-top-selftest check-slices \
-		check-spares lane-gate \
-		SLICES_DATABASE=build/signoff/sfs/layout/final.def SLICES_PARASITICS=build/signoff/sfs/parasitics/SS.spef
+	$(MAKE) -k bench-wrap check-flow check-floorplan check-pins scan-sim four-state check-slvt equiv check-top check-top-selftest \
+		check-slices check-spares lane-gate unit-benches \
+		SLICES_DATABASE=build/signoff/$(GRADE)/layout/final.def SLICES_PARASITICS=build/signoff/$(GRADE)/parasitics/SS.spef \
+		SLICES_CONSTRAINTS=$(call grade_constraints,$(GRADE)) SLICES_WORK=build/slices/$(GRADE) \
+		TOP_CONSTRAINTS=$(call grade_constraints,$(GRADE)) TOP_PERIOD=$(call grade_period,$(GRADE)) TOP_WORK=build/top/$(GRADE)
+
+# Die and pins of the final layout against release 1.3's
+check-pins: $(BUILD)/final.def
+	python3 scripts/pin_list.py $(BUILD)/final.def --against $(PIN_PLACES)
+
+# The comparison must fail a layout with one pin moved
+check-pins-selftest: $(BUILD)/final.def
+	@mkdir -p build
+	awk 'moved == 1 && /\+ PLACED/ { sub(/\( [0-9]+ [0-9]+ \)/, "( 384438 1000 )"); moved = 2 } /^    - m_pln_row\[0\] \+ NET/ { moved = 1 } { print }' \
+		$(BUILD)/final.def > build/check_pins_case.def
+	@if python3 scripts/pin_list.py build/check_pins_case.def --against $(PIN_PLACES) > build/check_pins_case.log 2>&1; then \
+		echo "check-pins-selftest: FAIL the comparison passed a moved pin"; exit 1; fi
+	@grep FAIL build/check_pins_case.log | head -3 | sed 's/^/  /'; echo "check-pins-selftest: the moved pin failed"
 
 # ---------------------------------------------------------------------------
 # Power by cell class
@@ -430,7 +471,7 @@ own-checks:
 
 # Power by cell class from the sign-off run's power table
 power-classes:
-	python3 scripts/power_classes.py build/signoff/sfs/power
+	python3 scripts/power_classes.py build/signoff/$(GRADE)/power
 
 # The class table must pass the intact small table and fail each damaged one
 power-classes-selftest:

@@ -69,14 +69,15 @@ if {$view eq "constraints"} {
 if {$view eq "constraints"} {
   set_mode func
   read_sdc constraints/sfs_func.sdc
+  read_sdc -mode func_1500 constraints/sfs_1500_func.sdc
   read_sdc -mode shift constraints/sfs_shift.sdc
-  foreach mode {func shift} {
+  foreach {mode name} {func sfs_func func_1500 sfs_1500_func shift sfs_shift} {
     set_mode $mode
-    write_sdc $view_dir/sfs_$mode.sdc
-    if {![file exists $view_dir/sfs_$mode.sdc]} {
+    write_sdc $view_dir/$name.sdc
+    if {![file exists $view_dir/$name.sdc]} {
       error "views: the $mode constraints were not written"
     }
-    puts "views: wrote $view_dir/sfs_$mode.sdc"
+    puts "views: wrote $view_dir/$name.sdc"
   }
 } else {
   set ::views_ideal_inputs 1

@@ -91,7 +91,7 @@ if {$side eq "flat"} {
   # the time they are read, so the parasitics must be in by then, as they are
   # in sign-off.
   read_spef $parasitics
-  read_sdc constraints/sfs_func.sdc
+  read_sdc [setting TOP_CONSTRAINTS constraints/sfs_func.sdc]
   set_propagated_clock [all_clocks]
   puts "check_top: read $database and $parasitics at the $corner corner"
 } else {
@@ -134,6 +134,7 @@ if {$side eq "flat"} {
   lassign $insertion(clk_core) core_early core_late
   lassign $insertion(clk_reg) register_early register_late
   set plane_exception [setting TOP_PLANE_EXCEPTION 0]
+  set core_period [setting TOP_PERIOD 740.7]
   read_sdc scripts/top/sfs_top.sdc
   puts [format "check_top: neighbours clocked %.1f to %.1f ps (clk_core) and %.1f to %.1f ps (clk_reg) after the top's clock edge" \
     $core_early $core_late $register_early $register_late]

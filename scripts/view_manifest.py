@@ -7,7 +7,7 @@ import subprocess
 import sys
 
 EXPECTED = ["sfs.gds", "sfs.lef", "sfs.v", "sfs.spef", "sfs.def", "sfs_spares.txt", "sfs_slow.lib", "sfs_fast.lib",
-            "sfs_func.sdc", "sfs_shift.sdc", "sfs_slices.def"]
+            "sfs_func.sdc", "sfs_1500_func.sdc", "sfs_shift.sdc", "sfs_slices.def"]
 
 
 def commit():

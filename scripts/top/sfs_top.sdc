@@ -1,16 +1,16 @@
 # Timing top of sfs
 
-# The caller sets core_early, core_late, register_early and register_late,
-# the early and late clock arrival in ps at the register from which the
-# block's port budgets count, at the corner being timed, and plane_exception
-# to 1 to relax the plane writes at the top.
-foreach name {core_early core_late register_early register_late plane_exception} {
+# The caller sets core_period in ps for the speed grade, core_early,
+# core_late, register_early and register_late, the early and late clock
+# arrival in ps at the register from which the block's port budgets count, at
+# the corner being timed, and plane_exception to 1 to relax the plane writes
+# at the top.
+foreach name {core_period core_early core_late register_early register_late plane_exception} {
   if {![info exists $name]} {
     error "sfs_top.sdc: set $name before reading the constraints"
   }
 }
 
-set core_period 740.7
 set reg_period [expr {2.0 * $core_period}]
 
 # Clocks at the block's pins
