@@ -127,9 +127,13 @@ module sfs_coef_fifo #(
   assign accept = s_coef_tvalid & s_coef_tready;
   assign port_move = port_valid & take_q;
 
+  // Open the port gate whenever the port is ready
+  // The register is free at every edge after a ready cycle, so it may also load
+  // a beat that is not valid, which port_valid then leaves unused. The valid
+  // pin arrives late in the cycle, and the gate's clock leads the registers'.
   sfs_clock_gate u_port_gate (
     .clk         (clk),
-    .enable      (accept | reset),
+    .enable      (tready_q | reset),
     .test_enable (scan_en),
     .clk_gated   (port_clock)
   );

@@ -75,9 +75,13 @@ module sfs_pix_gearbox #(
   assign accept = s_pix_tvalid & s_pix_tready;
   assign port_move = port_valid & take_q;
 
+  // Open the port gate whenever the port is ready
+  // The register is free at every edge after a ready cycle, so it may also load
+  // a beat that is not valid, which port_valid then leaves unused. The valid
+  // pin arrives late in the cycle, and the gate's clock leads the registers'.
   sfs_clock_gate u_port_gate (
     .clk         (clk),
-    .enable      (accept | reset),
+    .enable      (tready_q | reset),
     .test_enable (scan_en),
     .clk_gated   (port_clock)
   );
