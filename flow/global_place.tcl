@@ -50,6 +50,49 @@ set spine_blockage [odb::dbBlockage_create $block {*}[lane_spine_box]]
 set box [$spine_blockage getBBox]
 puts [format "global_place: lane spine column blocked from %.3f to %.3f um" [microns [$box xMin]] [microns [$box xMax]]]
 
+# Hold the stream port registers at their edges
+# The plan puts the port registers beside their pins: the input streams' in
+# the west strip ahead of the coefficient FIFO and the plane-write outputs' in
+# the strip east of the last macro column. The placer pulls them towards their
+# loads and sources instead, up to 200 um away, which at 1.5 GHz broke the
+# coefficient inputs' budget and deepened the tree under the plane-write
+# output gate, whose enable comes late from m_pln_tready. Regions hold them,
+# with the outputs' port gates, until the lanes are copied.
+proc hold_in_strip {name x0 x1 cells} {
+  global block
+  set core [$block getCoreArea]
+  set region [odb::dbRegion_create $block $name]
+  $region setRegionType INCLUSIVE
+  odb::dbBox_create $region $x0 [$core yMin] $x1 [$core yMax]
+  set group [odb::dbGroup_create $region $name]
+  foreach cell [lsort -unique $cells] {
+    $group addInst [$block findInst $cell]
+  }
+  puts [format "global_place: %d cells held in %s, %.1f to %.1f um" [llength [lsort -unique $cells]] $name [microns $x0] [microns $x1]]
+  return [list $group $region]
+}
+
+set core [$block getCoreArea]
+set input_cells {}
+foreach port [get_ports {s_pix_tdata[*] s_pix_tuser s_pix_tlast s_coef_tdata[*] s_coef_tuser s_coef_tlast}] {
+  foreach cell [get_fanout -from $port -endpoints_only -only_cells] {
+    lappend input_cells [get_full_name $cell]
+  }
+}
+set output_cells {}
+foreach port [get_ports {m_pln_tdata[*] m_pln_tvalid m_pln_tlast m_pln_row[*] m_pln_plane[*]}] {
+  set driver [get_cells -of_objects [get_pins -of_objects [get_nets -of_objects $port] -filter "direction == output"]]
+  lappend output_cells [get_full_name $driver]
+  foreach start [get_fanin -to [get_pins -of_objects $driver -filter "direction == input"] -startpoints_only -only_cells] {
+    if {![string match u_core_reset.* [get_full_name $start]]} {
+      lappend output_cells [get_full_name $start]
+    }
+  }
+}
+set strips [list \
+  [hold_in_strip stream_inputs [$core xMin] [expr {[$core xMin] + [dbu $fifo_zone_west]}] $input_cells] \
+  [hold_in_strip plane_outputs [expr {[$core xMax] - [dbu $east_strip_width]}] [$core xMax] $output_cells]]
+
 # Spread the cells by timing and routing demand
 global_placement -timing_driven -routability_driven -density $place_density
 
@@ -144,6 +187,11 @@ detailed_placement
 copy_reference 0
 odb::dbGroup_destroy $group
 odb::dbRegion_destroy $region
+foreach strip $strips {
+  lassign $strip strip_group strip_region
+  odb::dbGroup_destroy $strip_group
+  odb::dbRegion_destroy $strip_region
+}
 foreach blockage $blockages {
   odb::dbBlockage_destroy $blockage
 }
