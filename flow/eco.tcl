@@ -71,7 +71,7 @@ rule_trunks
 repair_limits
 repair_timing -setup -repair_tns 100 -setup_margin $eco_setup_margin
 unset_dont_use [get_lib_cells $eco_hold_cells]
-repair_timing -hold -hold_margin $hold_margin -setup_margin $eco_setup_margin
+repair_timing -hold -hold_margin $hold_margin -setup_margin $eco_hold_setup_floor
 set_dont_use [get_lib_cells $eco_hold_cells]
 
 # Place only the new, resized and moved cells

@@ -263,10 +263,14 @@ set extraction_rules $platform_dir/rcx_patterns.rules
 set extraction_threads 4
 
 # ECO
-# Setup is repaired on the extracted wires to 30 ps of slack, and hold repair
-# may not take a path below it. Sign-off's extraction read setup up to 4.1 ps
-# worse than this one, and the release keeps 25 ps of setup slack at SS.
+# Setup is repaired on the extracted wires to 30 ps of slack. Hold repair may
+# not take a path below eco_hold_setup_floor, which keeps 13 ps of setup at SS
+# for the 1.5 GHz grade with room for sign-off's extraction, which read setup up
+# to 4.1 ps worse than this one. With the floor at 30 ps, hold repair stopped
+# the coefficient port registers at +0.9 ps at FF, and the finish stage's
+# extraction read -0.2 ps.
 set eco_setup_margin 30
+set eco_hold_setup_floor 20
 
 # Lane speed
 # Repair leaves the lanes as synthesized, so their flavours are chosen once,
