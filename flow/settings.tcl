@@ -228,10 +228,12 @@ set balance_window 10
 set lane_spread_limit 5
 
 # Timing repair
-# Hold is repaired 2 ps past the uncertainty. The routed stages extract as
+# Hold is repaired 4 ps past the uncertainty. The routed stages extract as
 # sign-off does, and the flow's last hold slack at FF equalled sign-off's to
-# 0.1 ps, so the margin only covers the few wires that the ECO routes again.
-set hold_margin 2
+# 0.1 ps, so the margin only covers the wires that the ECO routes again. At
+# 1.5 GHz the finish stage read the coefficient port registers up to 2 ps
+# worse than the ECO, whose repair had stopped there at +1.5 ps.
+set hold_margin 4
 set slvt_share_limit 0.35
 
 # Delay cells
