@@ -355,3 +355,73 @@ release's sign-off judges.
      - The release's timing judges the wire. No fault was shown.
      - Slack through ``spare_g21_buf0`` in the metal ECO report, and sign-off's slack and
        electrical checks of the release run
+
+The 1.5 GHz speed grade had a review of the same kind, from the requirements, the plan's figures
+for the grade and the specification's section Speed grades, with the stage reports of the first
+layouts closed at 1.5 GHz and release 1.3's sign-off as evidence. It worked the pixel,
+coefficient and plane-write port paths at 666.6 ps, the lane stages, the E1 to E2 fan-out and
+what a distribution register would need (a sixth flag, the latency assertions at seven edges and
+a three-cycle gearbox delay), the clock gates' enables, ``clk_reg`` at 750 MHz against the
+register interface budgets, hold at FF and the hold cell count, the IR drop with the scaled
+macro power, and the SLVT share and the power estimate. The lanes (worst lane slack 36 to 40 ps
+after the timing ECO, spread 3.3 ps), the E1 to E2 paths (none among the worst 120 endpoints),
+the AXI4-Lite paths (568.2 ps each way, at least +40 ps), the IR drop (about 2.03%) and the SLVT
+share (5.8%) worked out. It ran no flow and no sign-off.
+
+.. list-table:: Findings on the 1.5 GHz speed grade
+   :header-rows: 1
+   :widths: 5 30 8 22 15 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Resolution
+     - Covered by
+   * - S1
+     - Splitting the plane-write output register's gate into eight gates of 32 bits did not
+       help: after the split the gate of bits 0 to 31 missed by 58.0 ps at the clock tree stage,
+       against 56.1 ps for the single gate, and its clock still arrived 147 ps ahead of the
+       mean, because the bits of one group stand up to 100 um apart.
+     - serious
+     - Take ``m_pln_tready`` out of the gate's enable by loading the output register through
+       its input select with no gate, or give each group its own copy of the load logic.
+     - The select was tried and missed by 72 ps, since its fan-out cost more than the gate's
+       lead, and cloning the gates by place missed by as much. The output registers are held
+       in the east strip beside their pins instead, which shortens the gate's tree, and the
+       port gates open on the registered ready, so ``s_coef_tvalid`` and ``s_pix_tvalid``
+       leave their gates.
+     - Setup of the gate enables and the output register at every stage report, and
+       ``sfs_1500`` sign-off timing at SS
+   * - S2
+     - The coefficient input budget counted 15 ps of OCV and left out the hold padding. The
+       OCV applies to both clock paths with no common part (about 31 ps at SS), and hold at FF
+       asks about 59 ps of minimum delay, which costs about 96 ps at SS in delay cells. One
+       early layout missed setup there by 6.5 ps and another hold at FF by 4.2 ps.
+     - serious
+     - The budget is restated with both, and the port registers' clocks are held near the mean
+       at both corners.
+     - Specification corrected. The release's timing judges the paths.
+     - Setup at SS and hold at FF on ``s_coef_*`` in the ``sfs_1500`` and ``sfs`` sign-offs
+   * - S3
+     - The plan said that the layout reaches 1.5 GHz before any run of it had met both corners
+       (one finished at +27.2 ps setup and -4.2 ps hold, another at -45.0 ps and +2.2 ps).
+     - minor
+     - The section says that its figures are those of the release record.
+     - Specification corrected.
+     - The release record
+   * - S4
+     - The power estimate gave the 1.9 mW of leakage to the standard cells, where release 1.3's
+       power table puts 1.8 mW of it on the 14 macros.
+     - minor
+     - At 1.5 GHz the standard cells take about 41.6 mW and the memories 98.7 mW, 140.3 mW in
+       all, and the rest of the goal pays for load and size, not leakage.
+     - Specification corrected.
+     - ``sfs_1500`` sign-off power on the workload
+   * - S5
+     - The register clock's period was given as 1,481.5 and 1,481.4 ps, and 1,333.2 and
+       1,333.3 ps, in different places.
+     - minor
+     - One rule: ``clk_reg`` is timed at exactly twice the core period.
+     - Specification corrected.
+     - None needed (document only)

@@ -4,12 +4,53 @@ Shungite-SFS integration notes
 
 Shungite-SFS (block ``sfs``) sits between the video pipeline, the calibration DMA and the
 panel's plane-write sink, and one instance drives the whole 7,680 x 4,320 panel at 120 Hz. It
-is a flat ASAP7 block of 384.48 x 194.40 um with fourteen SRAMs, a 1.35 GHz core clock and a
-675 MHz register clock. These notes give what the chip around the block must provide and what
-you receive with it. The ports and registers are specified in the interface specification, and
-the function and the physical plan in the specification. Every measured figure is collected in
-the last section, `Figures of the release run`_. Release 1.3 is the layout of release 1.2 with
-a metal-only patch that adds one register bit and raises the revision (`Release 1.3`_).
+is a flat ASAP7 block of 384.48 x 194.40 um with fourteen SRAMs, and comes in two speed grades
+of one layout: a 1.35 GHz core clock with a 675 MHz register clock, and a 1.5 GHz core clock
+with a 750 MHz register clock (`Speed grades`_). These notes give what the chip around the block
+must provide and what you receive with it. The ports and registers are specified in the
+interface specification, and the function and the physical plan in the specification. Every
+measured figure is collected in the last section, `Figures of the release run`_.
+
+Speed grades
+============
+
+Release 1.4 is one layout signed off twice: against the 1.35 GHz limits as ``sfs`` and against
+the 1.5 GHz limits as ``sfs_1500``. The die, the abstract's pins and the netlist are the same
+for both, so a top can take either grade, or change grade later, without a floorplan change.
+What differs between the grades is what the top applies:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 33 33
+
+   * - Item
+     - 1.35 GHz grade
+     - 1.5 GHz grade
+   * - ``clk_core`` and ``clk_reg``
+     - 740.7 ps and 1,481.4 ps
+     - 666.6 ps and 1,333.2 ps
+   * - Block constraints, functional mode
+     - ``sfs_func.sdc``
+     - ``sfs_1500_func.sdc``
+   * - Block constraints, scan shift
+     - ``sfs_shift.sdc``
+     - ``sfs_shift.sdc`` (200 MHz in both)
+   * - Timing models
+     - ``sfs_slow.lib`` and ``sfs_fast.lib``
+     - the same files
+   * - Delays outside the block
+     - 300 ps pixels, 380 ps coefficients, 330 ps plane writes, 740 ps AXI4-Lite
+     - the same delays, so less time is left inside
+   * - Power on the workload at TT
+     - see `Power`_
+     - see `Power`_, at most 145 mW
+
+One pair of Liberty models serves both grades. A model holds the block's arcs (clock to output,
+setup and hold at each port, and the minimum periods), which do not depend on the period that
+the constraints set, and the top applies its own clocks. A slow model written from the 1.5 GHz
+constraints of the same layout differed from the one written from the 1.35 GHz constraints in
+three numbers, each by at most 0.01 ps (rounding). The two functional constraint files differ
+only in the periods.
 
 Hand-off views
 ==============
@@ -48,7 +89,11 @@ before you use them.
      - Parasitics of the final layout. One set of RC rules serves both corners.
      - SS and FF
    * - ``sfs_func.sdc``
-     - Constraints of the functional mode, as the timer holds them on the final layout.
+     - Constraints of the functional mode of the 1.35 GHz grade, as the timer holds them on the
+       final layout.
+     - functional mode
+   * - ``sfs_1500_func.sdc``
+     - Constraints of the functional mode of the 1.5 GHz grade, likewise.
      - functional mode
    * - ``sfs_shift.sdc``
      - Constraints of scan shift.

@@ -775,7 +775,10 @@ Clocks and resets
 Clocks
 ------
 
-``clk_core`` runs at 1.35 GHz (740.7 ps). ``clk_reg`` runs at 675 MHz (1,481.5 ps), is divided
+``clk_core`` runs at 1.35 GHz (740.7 ps) in the base grade and at 1.5 GHz (666.6 ps) in the faster
+grade (section Speed grades). ``clk_reg`` runs at half that, 675 MHz or 750 MHz, and is timed at
+exactly twice the core period (1,481.4 ps or 1,333.2 ps), a tenth of a picosecond under the
+nominal period, so that the two clocks' edges stay aligned. It is divided
 outside the block and is edge-aligned with ``clk_core``, so it rises on every second rising edge
 of ``clk_core``. The two clocks are timed as synchronous, with no clock groups and no
 synchronizers between them. Paths between the domains get one core period.
@@ -804,6 +807,11 @@ array holds its value, and ``e6_valid`` stays low, which an assertion in ``sfs``
 other outputs of the array (``e6_code`` and the row flags) then hold what the last open edge
 loaded from a bubble on the E1 bus, which is no lane-cycle's result, and nothing reads them
 without ``e6_valid``. On the workload the gate is open about 965 of the 2,289 cycles of a row.
+
+The port registers of both input streams take their gate's clock whenever their port is ready
+(``tready_q``), not only when a beat is accepted. The register is always free at the edge after a
+ready cycle, so a beat that is not valid may load too, and ``port_valid`` leaves it unused. The
+valid pins then reach no gate (section Speed grades).
 
 The flags must cover every stage of the array from the first one that ``e1_valid`` loads to the
 edge that clears ``e6_valid``. A distribution register between E1 and E2, for which the latency
@@ -1229,11 +1237,149 @@ cells.
    * - AXI4-Lite inputs and outputs
      - ``clk_reg``
      - 740 ps
-     - 716.5 ps each way
+     - 716.4 ps each way
 
-The period is 740.7 ps on ``clk_core`` and 1,481.5 ps on ``clk_reg``, and scan shift runs at
+The period is 740.7 ps on ``clk_core`` and 1,481.4 ps on ``clk_reg``, and scan shift runs at
 5 ns on both. What is left inside is the period less the delay outside and 25 ps of setup
 uncertainty, and the port register's own setup or clock-to-output comes out of it. The port
 budgets count from the mean clock arrival at the port registers. Uncertainty is 25 ps for setup
 and 10 ps for hold on every clock. Every input goes into a register at the pin, and every
 output comes from a register at the pin.
+
+Speed grades
+============
+
+The block is sold in two speed grades of the same layout. The faster grade runs ``clk_core`` at
+1.5 GHz and ``clk_reg`` at 750 MHz, and everything else stays as in the base grade: the function,
+the ID (0x53460218), the latency of six cycles, the die, every pin, the modes and the scan shift
+at 200 MHz. A top can therefore take either grade without a floorplan change. The layout is
+closed at 1.5 GHz, and sign-off judges it twice, once against each grade's limits.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Item
+     - 1.35 GHz grade
+     - 1.5 GHz grade
+   * - ``clk_core`` period
+     - 740.7 ps
+     - 666.6 ps
+   * - ``clk_reg`` period
+     - 1,481.4 ps
+     - 1,333.2 ps
+   * - Uncertainty, OCV, corners
+     - 25 ps setup, 10 ps hold, 5%, SS and FF
+     - the same
+   * - Macro power for IR drop
+     - 3 mW and 1.5 mW
+     - 3.334 mW and 1.667 mW
+   * - Power on the workload at TT
+     - no limit
+     - at most 145 mW
+   * - SLVT share
+     - at most 35%
+     - at most 35%
+
+Budgets at 1.5 GHz
+------------------
+
+A register-to-register path in ``clk_core`` has 641.6 ps after the setup uncertainty. A scan
+flip-flop takes about 60 to 75 ps from clock to output and 30 to 40 ps of setup at SS, so about
+530 ps are left for logic and wire, against about 605 ps in the base grade. The 5% OCV costs a
+path that leaves and enters the tree at its mean arrival (about 300 ps at SS) about 30 ps of
+that. The memory paths keep their registers beside the macros: a read has 641.6 ps less the
+derated 240 ps of clock to output and a register's setup, so about 365 ps reach the read
+register, and a write has 641.6 ps less the derated 55 ps of setup and a register's clock to
+output, about 510 ps.
+
+The port budgets keep the base grade's delays outside the block, so the time left inside
+shrinks by the whole 74.1 ps.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 16 18 36
+
+   * - Ports
+     - Clock
+     - Delay outside
+     - Left inside at 1.5 GHz
+   * - pixel inputs
+     - ``clk_core``
+     - 300 ps
+     - 341.6 ps to the port register
+   * - coefficient inputs
+     - ``clk_core``
+     - 380 ps
+     - 261.6 ps to the port register
+   * - plane-write outputs
+     - ``clk_core``
+     - 330 ps
+     - 311.6 ps from the port register
+   * - AXI4-Lite inputs and outputs
+     - ``clk_reg``
+     - 740 ps
+     - 568.2 ps each way
+
+A port path holds the input buffer, the wire from the pin and the register's setup, or the
+register's clock to output, the wire and the output buffer. The budget counts from the mean
+clock arrival, and the OCV applies to the reference arrival and to the port register's own
+clock with no common path between them, about 30 ps at SS. The coefficient inputs are the
+tightest: 261.6 ps less 30 ps of OCV and 35 ps of setup leave about 196 ps for the input
+buffer, the wire and the delay that hold at FF asks. A port register needs about 60 ps of
+minimum delay at FF, because the port's hold budget is zero and its clock arrives about 200 ps
+after the edge there, and the delay cells that give it take two to three times as long at SS.
+The port registers' clocks are therefore held near the mean at both corners, so that neither
+corner pays for an offset.
+
+A clock gate's enable has less time than a register's input. The gate roots the tree of its
+registers, so its clock leads theirs by the depth of that tree, and the gate's latch needs its
+enable about 40 ps ahead of that early edge. Three gates had enables from ports: the pixel and
+coefficient port registers opened on an accepted beat (``s_pix_tvalid`` and ``s_coef_tvalid``,
+300 and 380 ps outside) and the plane-write output register on a move of the port
+(``m_pln_tready``, 330 ps outside). Their registers had spread over 100 to 200 um, and the
+gates' clocks led the mean by 120 to 160 ps. At 1.5 GHz the coefficient and plane-write gates
+missed by 45 and 31 ps at the finish stage.
+
+The port gates now open on the registered ready (section Clock gates), so their enables start
+at a register. The plane-write output register must hold its beat while the sink is not ready,
+so its load follows ``m_pln_tready`` in the same cycle, and its gate stays. What shortens that
+path is the place of its registers: the placer had pulled them towards the output queue, over
+about 200 um, and the flow now holds them and their port gates in the east strip beside their
+pins, as the zones of the floorplan plan. The input streams' port registers are held in the west
+strip the same way, which also shortens the coefficient input paths, whose registers had stood
+up to 50 um from their pins. Three other fixes were tried on the way and failed: splitting the
+gates into groups of 32 bits (the bits of one group stand far apart), cloning each gate by the
+place of its registers (the enable must then reach each clone over the same distance), and
+loading the output register through its input select with no gate (the select's fan-out cost
+more than the gate's lead).
+
+Sources of the faster timing
+----------------------------
+
+The layout reaches 1.5 GHz from the same floorplan, pins, tree structure and latency:
+
+* Synthesis maps for the 666.6 ps clock.
+* Timing repair after the clock tree may use SLVT cells, within the 35% share, and sizes cells
+  and buffers on the routed estimate and again on the extracted wires.
+* The lanes are sped alike at placement and in the timing ECO, as in the base grade.
+* The port gates open on the registered ready, so no valid pin reaches a gate. This is the only
+  RTL change, and it came from the timing report.
+* The port registers of both streams are held beside their pins, as the floorplan's zones
+  plan them.
+* No distribution register is added between E1 and E2, and the latency stays six cycles, since
+  no E1 to E2 path limited timing in any run.
+
+The figures that the layout reached are those of the release record. Until a run has closed
+both corners, this section is a plan.
+
+Power at 1.5 GHz
+----------------
+
+The base grade's layout used 126.4 mW on the workload at TT. The memories took 89.0 mW, of which
+1.8 mW was leakage, and the standard cells 37.5 mW, of which 0.07 mW was leakage. At 1.5 GHz the
+same activity takes 1.5 / 1.35 times the dynamic power: about 98.7 mW for the memories and
+41.6 mW for the standard cells, 140.3 mW in all. The goal of 145 mW leaves about 4.7 mW for the
+load and size of faster cells and for port registers that now load on every ready cycle. SLVT
+leakage costs little here (about 13 nW a cell at TT, so 0.3 mW even at the 35% share). The
+static IR drop scales with the power, from 1.83% to about 2.0% against 3%.
