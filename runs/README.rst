@@ -12,10 +12,12 @@ in this folder gives the failing paths or report lines, the diagnosis, the fix a
 before and after.
 
 The RTL was frozen at commit ce29826, after the first full flow to GDS, with the outline fixed
-at a core of 380.16 x 190.08 um. Two changes came since. Commit 06505c0 checks ``tlast`` on
+at a core of 380.16 x 190.08 um. Four changes came since. Commit 06505c0 checks ``tlast`` on
 the beat that a mid-row frame start splits, for the failing test of ``bench_framing_wrap.rst``.
 Commit 7e1295c puts the lane array behind one clock gate, for the power that its registers
-took while they held.
+took while they held. Commit 346c2b6 takes release 1.3's static dither change into the RTL,
+where it had been a patch. Commit efa3492 opens the stream port gates on the registered ready,
+for the setup of those gates at 1.5 GHz (``closure_1500.rst``).
 
 .. list-table::
    :header-rows: 1
@@ -383,3 +385,75 @@ took while they held.
      - 0
      - 46,134
      - d5d4fb9
+   * - 1.5 GHz, lane spine column kept free, pins by the placer (``closure_1500.rst``)
+     - finish
+     - +27.2
+     - 0
+     - -4.2
+     - 0
+     - 0
+     - 46,201
+     - trial
+   * - 1.5 GHz, release 1.3's pins (``closure_1500.rst``)
+     - finish
+     - -45.0
+     - -91.4
+     - +2.2
+     - 0
+     - 0
+     - 46,307
+     - a6ff4bd
+   * - 1.5 GHz, gates split into groups of 32 bits (``closure_1500.rst``)
+     - global route
+     - -45.7
+     - -223.4
+     - --
+     - 0
+     - --
+     - --
+     - trial
+   * - 1.5 GHz, gates with port enables cloned by place (``closure_1500.rst``)
+     - clock tree
+     - -60.3
+     - -1,076.9
+     - --
+     - --
+     - --
+     - --
+     - trial
+   * - 1.5 GHz, output register without a gate (``closure_1500.rst``)
+     - global route
+     - -69.0
+     - -6,776.4
+     - --
+     - 0
+     - --
+     - --
+     - trial
+   * - 1.5 GHz, port gates on the registered ready (``closure_1500.rst``)
+     - finish
+     - -8.7
+     - -8.7
+     - +3.2
+     - 0
+     - 0
+     - 46,164
+     - trial
+   * - 1.5 GHz, stream port registers held at their edges (``closure_1500.rst``)
+     - finish
+     - +13.9
+     - 0
+     - -0.2
+     - 0
+     - 0
+     - 46,287
+     - e8ea7f8
+   * - 1.5 GHz, hold margin of 4 ps (``closure_1500.rst``)
+     - finish
+     - +13.9
+     - 0
+     - +3.0
+     - 0
+     - 0
+     - 46,260
+     - d2afab1
