@@ -471,7 +471,7 @@ check-pins-selftest: $(BUILD)/final.def
 
 # Power by cell class from the sign-off run's power table
 power-classes:
-	python3 scripts/power_classes.py build/signoff/$(GRADE)/power
+	python3 scripts/power_classes.py build/signoff/$(GRADE)/power --config signoff/$(GRADE).toml
 
 # The class table must pass the intact small table and fail each damaged one
 power-classes-selftest:
