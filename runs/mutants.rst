@@ -206,3 +206,24 @@ took 14 s and ``make lane-gate-selftest`` 29 s, most of it in the three builds. 
 runs also passed with the monitor bound in, in one run of the bench script outside the target.
 The sign-off's mutants check runs the bench without the monitor, so it still counts the mutant
 as a survivor. The four-state simulator was not run with the monitor.
+
+Release 1.4
+-----------
+
+The function checks of the 1.5 GHz configuration (``signoff run signoff/sfs_1500.toml --only
+lock,design,bench,coverage,mutants``, run by CI on the 1.4 RTL) drew a new set after the port
+gates came to open on the registered ready. It caught 26 of the 30 mutants over all modules,
+the least that the bar allows, and 20 of the 20 in control logic. All four survivors are
+survivors analysed above, under new numbers and line numbers::
+
+  note: survivor 1 (all): rtl/sfs_coef_fifo.sv:176: bit 0 of a constant inverted in '2'(q) < read_offset', in the logic of u_frontend.u_coef_fifo.bank_beat (Yosys's $lt, pin A, bit 0 of 2)
+  note: survivor 14 (all): rtl/sfs.sv:176: lane_cycle_in_flight[2] stuck at 1 in '|lane_cycle_in_flight', in the logic of lane_clock_enable (Yosys's $reduce_or, pin A, bit 0 of 5)
+  note: survivor 17 (all): rtl/sfs_sram_256x256.sv:12: u_backend.g_plane[6].u_packer.write stuck at 1 at pin we_in of u_backend.g_plane[6].u_sram.u_macro
+  note: survivor 26 (all): rtl/sfs_packer.sv:67: bit 2 of a constant inverted in 'if (reset) begin', in the logic of u_backend.g_plane[0].u_packer.word_index (Yosys's $mux, pin B, bit 2 of 7)
+
+Survivor 1 is the bank compare (survivor 1 of the first draw), 14 the lane gate held open
+(caught by ``make lane-gate``), 17 the stuck write enable of plane 6 (survivor 16 of the first
+draw) and 26 the reset value of plane 0's word index (survivor 23 of the first draw). None of
+them touches the port gates that changed, and the arguments above hold for each, since the RTL
+behind them is unchanged. They were not planted by hand again for this release. The bench is
+locked and was not changed.
