@@ -420,11 +420,21 @@ ci-early: $(BUILD)/placed.odb
 
 # Whole sign-off of both grades on one layout, each followed by the project's
 # own checks on the database that it judged
+# One sign-off runs at a time: the faster grade's starts when the base grade's
+# has ended, beside the base grade's own checks.
 signoff: gds views
-	$(MAKE) -k $(addprefix signoff-grade-,$(GRADES))
+	$(MAKE) -j 2 -k signoff-grades
 
-signoff-grade-%:
+.PHONY: signoff-grades
+signoff-grades: own-checks-sfs own-checks-sfs_1500
+own-checks-sfs: signoff-command-sfs
+own-checks-sfs_1500: signoff-command-sfs_1500
+signoff-command-sfs_1500: | signoff-command-sfs
+
+signoff-command-%:
 	$(MAKE) signoff-command GRADE=$*
+
+own-checks-%:
 	$(MAKE) own-checks GRADE=$*
 
 # Release: the same from an empty build folder with the release bars, and the
@@ -433,7 +443,7 @@ release:
 	@if [ -n "$$(ls -A build 2>/dev/null)" ]; then echo "release: FAIL build/ is not empty; a release starts from an empty build folder"; exit 1; fi
 	$(MAKE) gds
 	$(MAKE) views
-	$(MAKE) -k $(addprefix signoff-grade-,$(GRADES)) SIGNOFF_ARGS=--release
+	$(MAKE) -j 2 -k signoff-grades SIGNOFF_ARGS=--release
 
 # SIGNOFF_ARGS=--record writes the run's figures to runs/signoff.csv
 SIGNOFF_ARGS ?=
