@@ -447,7 +447,7 @@ release:
 
 # SIGNOFF_ARGS=--record writes the run's figures to runs/signoff.csv
 SIGNOFF_ARGS ?=
-SIGNOFF_JOBS ?= 6
+SIGNOFF_JOBS ?= 8
 
 signoff-command:
 	$(SIGNOFF) run signoff/$(GRADE).toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS)
