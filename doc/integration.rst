@@ -460,7 +460,8 @@ Power
 
 The block's supply pins are on M9, as 19 VDD and 19 VSS straps across the full height, the two
 rails alternating. Static IR drop inside the block is held to 3% per rail, with 3 mW per
-``fakeram7_256x256`` and 1.5 mW per ``fakeram_256x128`` counted. The analysis fed the grid at a
+``fakeram7_256x256`` and 1.5 mW per ``fakeram_256x128`` counted at 1.35 GHz, and 3.334 mW and
+1.667 mW at 1.5 GHz. The analysis fed the grid at a
 micro-bump array, not over every strap, and your chip grid must feed the M9 pins at least as
 densely as the pattern below.
 
@@ -510,9 +511,12 @@ figure per macro that comes on top of it and does not replace it. The report's m
 
 ``scripts/power_classes.py`` sorts the instance table into the classes below and checks the
 sums against the sign-off report. Run it from the project root on a sign-off run's power
-folder (``python3 scripts/power_classes.py build/signoff/sfs/power``). It reads
-``power.macro_mw`` from ``signoff/sfs.toml`` and its include, and ``report.json`` beside the
-power folder. A class is chosen by the cell's master first, and a buffer by the name that the
+folder (``make power-classes GRADE=sfs_1500``, or ``GRADE=sfs``). It reads
+``power.macro_mw`` from the grade's configuration and its includes, and ``report.json`` beside
+the power folder. Each grade's power is taken with the bench running at that grade's clocks, so
+every dynamic part of the 1.5 GHz figure is 1.5 / 1.35 times the 1.35 GHz one; release 1.4
+used 142.7 mW and 128.7 mW, of which the standard cells took 44.0 mW and 39.7 mW
+(``runs/release_1_4.rst`` gives every class). A class is chosen by the cell's master first, and a buffer by the name that the
 flow gives it when the flow adds it. A cell that no rule takes fails the script, so a new kind
 of cell or a new macro must get its rule before the figures can be read.
 
@@ -797,47 +801,44 @@ of the port net that a Liberty pin cannot carry; the timing record of the models
 ``m_pln_tdata[107]``, to the view session, which now keeps the block's slews. Its self-test sees it fail on four
 damaged models.
 
-Release 1.3
+Release 1.4
 ===========
 
-Release 1.3 is the layout of release 1.2, built from commit f80b8cf, with a metal-only patch.
-The patch rewires spare cells, and every cell of the 1.2 layout keeps its master, place and
-orientation, so only the metal above the cells changes. It builds the FRAME bit
-``dither_static`` and the new revision in ID.
+Release 1.4 is a new layout of release 1.3's function, closed at 1.5 GHz and signed off at both
+grades (`Speed grades`_). Software sees no change: the register map, the ID (0x53460218) and
+FRAME bit 31 ``dither_static`` are release 1.3's.
 
 .. list-table::
    :header-rows: 1
    :widths: 30 70
 
    * - Item
-     - Release 1.3 against release 1.2
-   * - FRAME bit 31
-     - ``dither_static``, RW, reset 0. The specification gives its function in section Static
-       frames.
-   * - ID
-     - Revision 0x02, so ID reads 0x53460218.
-   * - Ports, pins and outline
-     - Unchanged. The LEF abstract has the same outline and the same 1,453 pins in the same
-       places. Its obstruction rectangles on M3 to M7 differ, since they follow the routed metal
-       and the patch rerouted 67 nets.
+     - Release 1.4 against release 1.3
+   * - Die, pins and layers
+     - Unchanged. Every pin's name, layer, shape and place equals release 1.3's, which ``make
+       check-pins`` compares in the release run. The abstract's obstructions differ, since the
+       cells and wires under them are new.
    * - Timing models, netlist, parasitics, GDS and DEF
-     - New, written from the patched layout. Use them in place of those of release 1.2.
+     - New, written from the new layout. One pair of models serves both grades.
+   * - Constraints
+     - ``sfs_func.sdc`` for 1.35 GHz, ``sfs_1500_func.sdc`` for 1.5 GHz, ``sfs_shift.sdc`` for
+       both.
+   * - Port behaviour
+     - Unchanged at the ports. Inside, the stream port registers now take a clock edge in every
+       ready cycle, and a beat that is not valid may load and is then dropped.
    * - Scan chains
-     - The spare flip-flops that the patch uses join chains, so take the chain lengths from the
-       release's ``scan_chains.txt``.
-
-The figures in `Figures of the release run`_ are those of the patched layout. Every one that
-the patch could move equals release 1.2's to within 0.1 ps or 0.01 mW.
+     - New, 16 chains of 1,184 and 1,185 flops. Take the lengths from the release's
+       ``scan_chains.txt``.
 
 Figures of the release run
 ==========================
 
-Every figure below comes from the release run of version 1.3 (``runs/release_1_3.rst``), a
-clean build of commit d5d4fb9 that rebuilt the 1.2 base from commit f80b8cf, applied the
-metal-only patch and gave SIGNOFF PASS under the release bars. The source column names the
-report of that build that the figure was read from. The metal ECO stage times the patched layout
-as the flow's finish stage does. The release layout is the record build's bit for bit, and so
-are these figures. Figures marked as estimates rest on the typical-only memory views.
+Every figure below comes from the release run of version 1.4 (``runs/release_1_4.rst``), a
+clean build of commit 6edbdc2 that gave SIGNOFF PASS under the release bars for ``sfs`` and for
+``sfs_1500`` on one layout. The source column names the report of that build that the figure was
+read from. The finish stage times the layout at 1.5 GHz, and its clock figures hold at both
+grades, since the clocks' periods do not move the tree. Figures marked as estimates rest on the
+typical-only memory views.
 
 .. list-table:: Clock trees, functional mode and scan shift alike
    :header-rows: 1
@@ -853,31 +854,31 @@ are these figures. Figures marked as estimates rest on the typical-only memory v
    * - ``clk_core``
      - SS
      - 18,848
-     - 279.4 to 319.6 ps
-     - 293.4 ps
-     - 40.1 ps
-     - metal ECO stage log
+     - 276.4 to 331.6 ps
+     - 299.3 ps
+     - 55.3 ps
+     - finish stage log
    * - ``clk_core``
      - FF
      - 18,848
-     - 192.7 to 229.9 ps
-     - 204.3 ps
-     - 37.1 ps
-     - metal ECO stage log
+     - 189.2 to 233.3 ps
+     - 206.5 ps
+     - 44.1 ps
+     - finish stage log
    * - ``clk_reg``
      - SS
      - 118
-     - 282.4 to 287.5 ps
-     - 286.6 ps
-     - 5.2 ps
-     - metal ECO stage log
+     - 301.9 to 304.4 ps
+     - 303.8 ps
+     - 2.6 ps
+     - finish stage log
    * - ``clk_reg``
      - FF
      - 118
-     - 194.5 to 197.9 ps
-     - 197.2 ps
-     - 3.3 ps
-     - metal ECO stage log
+     - 207.6 to 209.4 ps
+     - 208.9 ps
+     - 1.7 ps
+     - finish stage log
 
 .. list-table:: Other figures
    :header-rows: 1
@@ -887,60 +888,55 @@ are these figures. Figures marked as estimates rest on the typical-only memory v
      - Value
      - Source
    * - ``clk_reg`` mean against the 74 ``clk_core`` registers beside the register file
-     - +1.5 ps at SS (286.6 against 285.1 ps), -1.7 ps at FF (197.2 against 198.9 ps), window
+     - +7.4 ps at SS (303.8 against 296.4 ps), +6.4 ps at FF (208.9 against 202.5 ps), window
        10 ps
-     - metal ECO stage log
+     - finish stage log
    * - ``clk_core`` port registers (1,313), farthest from the mean
-     - -7.4 ps at SS, -9.7 ps at FF, window 20 ps
-     - metal ECO stage log
-   * - ``clk_reg`` port registers (115), farthest from the mean
-     - +0.9 ps at SS, -0.7 ps at FF, window 20 ps
-     - metal ECO stage log
-   * - Port registers from the mean, sign-off
-     - 7.3 ps at SS and 9.7 ps at FF on ``clk_core`` (at most 37.0 ps), 1.0 ps at SS on
-       ``clk_reg`` (at most 74.1 ps)
+     - +8.3 ps at SS, +8.1 ps at FF, window 20 ps
+     - finish stage log
+   * - Port registers from the mean, sign-off, functional mode
+     - 8.2 ps at SS and 8.1 ps at FF on ``clk_core`` (at most 33.3 ps at 1.5 GHz, 37.0 ps at
+       1.35 GHz), 1.7 ps at SS on ``clk_reg``
      - sign-off report, clocks
    * - Reference register of the port budgets, ``clk_core``, early to late arrival
-     - 271.4 to 315.4 ps at SS (mean of the registers 293.4 ps), 190.0 to 218.6 ps at FF (mean
-       204.3 ps)
+     - 276.5 to 322.1 ps at SS (mean of the registers 299.3 ps), 191.6 to 221.5 ps at FF (mean
+       206.5 ps)
      - check-top flat session
    * - Reference register of the port budgets, ``clk_reg``, early to late arrival
-     - 267.7 to 305.7 ps at SS (mean 286.7 ps), 184.6 to 209.8 ps at FF (mean 197.2 ps)
+     - 283.9 to 323.7 ps at SS (mean 303.8 ps), 195.8 to 222.0 ps at FF (mean 208.9 ps)
      - check-top flat session
    * - Least boundary slack at a top through the models
-     - 39.4 ps setup (plane outputs, SS), 10.5 ps hold (register inputs, FF); the block's
-       own figures less its clock reconvergence credit of up to 31.3 ps at the outputs
-     - check-top log
+     - at 1.5 GHz 11.9 ps setup (``m_pln_tready``, SS), at 1.35 GHz 86.0 ps, and 3.8 ps hold
+       (coefficient inputs, FF) at both; the block's own figures less its clock reconvergence
+       credit at the outputs
+     - check-top log of each grade
    * - Clock slew, worst pin at TT
-     - 38.7 ps (at most 60 ps)
+     - 39.0 ps (at most 60 ps)
      - sign-off report, clocks
    * - Worst setup slack, SS, functional mode
-     - +32.0 ps, from ``head_user[2]`` to ``done_beat[0][7]`` in the coefficient FIFO
+     - +11.0 ps at 1.5 GHz and +85.1 ps at 1.35 GHz, from ``m_pln_tready`` to the plane-write
+       output register's clock gate
      - sign-off report, slack
    * - Worst hold slack, FF, both modes
-     - +2.2 ps, a scan hop from the pixel gearbox into the coefficient FIFO
+     - +4.8 ps, ``s_coef_tdata[15]`` into its port register
      - sign-off report, slack
-   * - Static IR drop, VDD
-     - 1.82% (12.8 mV of 0.7 V), estimate
-     - sign-off report, ir
-   * - Static IR drop, VSS
-     - 1.83% (12.8 mV of 0.7 V), estimate
+   * - Static IR drop, VDD and VSS
+     - 2.01% and 2.01% (14.1 mV of 0.7 V) at 1.5 GHz, 1.81% and 1.81% (12.7 mV) at
+       1.35 GHz, estimate
      - sign-off report, ir
    * - Power on the workload, TT
-     - 126.4 mW, estimate
+     - 142.7 mW at 1.5 GHz, 128.7 mW at 1.35 GHz, estimate
      - sign-off report, power
    * - Cycles per row, sink at one beat in two cycles
      - 2,289 (goal at most 2,500)
      - sign-off report, bench
    * - Scan chains
-     - 16 chains, 2 of 1,183, 11 of 1,184, 2 of 1,185 and 1 of 1,186 flops (18,946), 2
-       lockup latches
-     - metal ECO stage's chain list
+     - 16 chains, 14 of 1,184 and 2 of 1,185 flops (18,946), 2 lockup latches
+     - stitch stage's chain list
    * - Hold buffers in ``final.v``
-     - 8,216 of 74,418 placed cells (3,071 BUFx2, 21 BUFx4, 968 HB1xp67, 3,022 HB2xp67,
-       671 HB3xp67 and 463 HB4xp67, all RVT)
-     - count of the instances named ``hold`` and a number in ``final.v``
+     - 7,895 of 75,504 placed cells (3,598 BUFx2 RVT, 1 BUFx2 LVT, 230 BUFx4, 621 HB1xp67,
+       2,132 HB2xp67, 812 HB3xp67 and 501 HB4xp67)
+     - ``make hold-classes``
    * - Cells
-     - 58,413 synthesized from the 1.3 RTL, 74,418 placed as in 1.2, of which 1,635 are spares
-       and 27 of those are used
+     - 58,715 synthesized, 75,504 placed, of which 1,609 are spares
      - sign-off report, figures

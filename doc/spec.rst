@@ -966,8 +966,10 @@ Data flows from west to east, and the zones follow it.
      - East strip with the last two packers, the merge of channels A and B with its own planes,
        and the output registers.
 
-The macros keep R0 or MY orientation so that their M4 pins, which lie on the west edge in R0,
-stay on track. In the coefficient FIFO the west column is MY and the east column R0, so both
+The placer would pull the port registers towards their loads and sources, so global
+placement holds the input streams' port registers in the west strip and the plane-write output
+registers, with their port gates, in the east strip. The macros keep R0 or MY orientation so
+that their M4 pins, which lie on the west edge in R0, stay on track. In the coefficient FIFO the west column is MY and the east column R0, so both
 face the channel. In the plane buffer the columns from west to east are MY, R0, MY, R0 and MY.
 The first two face channel A, the next two face channel B and the last faces the east strip.
 
@@ -1370,16 +1372,19 @@ The layout reaches 1.5 GHz from the same floorplan, pins, tree structure and lat
 * No distribution register is added between E1 and E2, and the latency stays six cycles, since
   no E1 to E2 path limited timing in any run.
 
-The figures that the layout reached are those of the release record. Until a run has closed
-both corners, this section is a plan.
+Release 1.4's layout reached +11.0 ps of setup at SS and +4.8 ps of hold at FF at 1.5 GHz in
+sign-off, and +85.1 ps of setup at 1.35 GHz. Its worst path is the plane-write output gate's
+enable from ``m_pln_tready``, 2.0 ps short of the 13 ps that the release aimed at, and the
+coefficient inputs follow at +18.5 ps. The release record gives the figures of both grades.
 
 Power at 1.5 GHz
 ----------------
 
-The base grade's layout used 126.4 mW on the workload at TT. The memories took 89.0 mW, of which
+Release 1.3's layout used 126.4 mW on the workload at TT. The memories took 89.0 mW, of which
 1.8 mW was leakage, and the standard cells 37.5 mW, of which 0.07 mW was leakage. At 1.5 GHz the
 same activity takes 1.5 / 1.35 times the dynamic power: about 98.7 mW for the memories and
 41.6 mW for the standard cells, 140.3 mW in all. The goal of 145 mW leaves about 4.7 mW for the
 load and size of faster cells and for port registers that now load on every ready cycle. SLVT
 leakage costs little here (about 13 nW a cell at TT, so 0.3 mW even at the 35% share). The
-static IR drop scales with the power, from 1.83% to about 2.0% against 3%.
+static IR drop scales with the power, from 1.83% to about 2.0% against 3%. Release 1.4 used
+142.7 mW at 1.5 GHz and 128.7 mW at 1.35 GHz, with 2.01% and 1.81% of drop.

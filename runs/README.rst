@@ -457,3 +457,21 @@ for the setup of those gates at 1.5 GHz (``closure_1500.rst``).
      - 0
      - 46,260
      - d2afab1
+   * - Release 1.4 record, both grades on one layout, SIGNOFF PASS at each (``release_1_4.rst``)
+     - sign-off
+     - +11.0 at 1.5 GHz, +85.1 at 1.35 GHz
+     - 0
+     - +4.8
+     - 0
+     - 0
+     - 45,990
+     - 1baa3c2
+   * - Release 1.4, SIGNOFF PASS with the release bars at each grade (``release_1_4.rst``)
+     - sign-off
+     - +11.0 at 1.5 GHz, +85.1 at 1.35 GHz
+     - 0
+     - +4.8
+     - 0
+     - 0
+     - 45,990
+     - 6edbdc2
