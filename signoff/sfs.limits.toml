@@ -69,3 +69,10 @@ max = 2500
 [[goal]]
 figure = "die_area_um2"
 max = 74743
+
+# power on the workload at TT with each memory's clock gated on its chip
+# enable: the release 1.4 figure of 128.7 mW less about 38 mW of memory
+# clock power, about 90 mW
+[[goal]]
+figure = "power_mw"
+max = 95

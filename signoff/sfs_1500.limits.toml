@@ -74,8 +74,9 @@ max = 2500
 figure = "die_area_um2"
 max = 74743
 
-# power at the faster clock: the 1.35 GHz figure of 126.4 mW scaled by
-# 1.5 / 1.35, and 10% of the standard cells' share for faster cells
+# power on the workload at TT with each memory's clock gated on its chip
+# enable: the release 1.4 figure of 142.75 mW less about 43 mW of memory
+# clock power, about 100 mW
 [[goal]]
 figure = "power_mw"
-max = 145
+max = 105
