@@ -122,6 +122,8 @@ module sfs_backend #(
 
     sfs_sram_256x256 u_sram (
       .clk     (clk),
+      .reset   (reset),
+      .scan_en (scan_en),
       .ce_in   (chip_enable),
       .we_in   (plane_write[p]),
       .addr_in (address),

@@ -285,6 +285,8 @@ module sfs_coef_fifo #(
 
     sfs_sram_256x128 u_sram (
       .clk          (clk),
+      .reset        (reset),
+      .scan_en      (scan_en),
       .chip_enable  (bank_enable_q[q]),
       .write_enable (bank_write_q[q]),
       .address      (bank_address_q[q]),
