@@ -405,7 +405,7 @@ ci-signoff:
 ci-checks: gds
 	$(MAKE) bench-wrap check-flow check-flow-selftest check-floorplan check-floorplan-selftest check-pins check-pins-selftest \
 		scan-sim scan-sim-selftest check-slvt check-slvt-selftest equiv check-spares check-spares-selftest \
-		lane-gate lane-gate-selftest metal-eco-selftest derate-views-selftest power-classes-selftest \
+		lane-gate lane-gate-selftest memory-gate memory-gate-selftest metal-eco-selftest derate-views-selftest power-classes-selftest \
 		unit-benches unit-benches-selftest views ECO_BASE=$(BUILD)
 	$(MAKE) -k $(addprefix ci-grade-,$(GRADES))
 
@@ -455,7 +455,7 @@ signoff-command:
 # The own checks of one grade on the database that sign-off judged
 own-checks:
 	$(MAKE) -k bench-wrap check-flow check-floorplan check-pins scan-sim four-state check-slvt equiv check-top check-top-selftest \
-		check-slices check-spares lane-gate unit-benches \
+		check-slices check-spares lane-gate memory-gate unit-benches \
 		SLICES_DATABASE=build/signoff/$(GRADE)/layout/final.def SLICES_PARASITICS=build/signoff/$(GRADE)/parasitics/SS.spef \
 		SLICES_CONSTRAINTS=$(call grade_constraints,$(GRADE)) SLICES_WORK=build/slices/$(GRADE) \
 		TOP_CONSTRAINTS=$(call grade_constraints,$(GRADE)) TOP_PERIOD=$(call grade_period,$(GRADE)) TOP_WORK=build/top/$(GRADE)
