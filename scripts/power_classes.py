@@ -31,12 +31,15 @@ CLOCK_BUFFER_NAMES = [
 HOLD_BUFFER_NAME = re.compile(r"^hold\d+$")
 PORT_BUFFER_NAME = re.compile(r"^port_buffer\d*$")
 SPARE_NAME = re.compile(r"^spare_(g|lane)\d+_")
+MEMORY_GATE_NAME = re.compile(r"\.u_sram\.u_clock_gate\.u_icg$")
+MEMORY_LABELS = {"fakeram7_256x256": "Plane macros", "fakeram_256x128": "Coefficient banks"}
 
 CLASSES = [
     ("lane_registers", "Lane registers"),
     ("other_registers", "Other registers and lockup latches"),
     ("clock_buffers", "Clock buffers and leaves"),
     ("clock_gates", "Clock gates"),
+    ("memory_gates", "Memory clock gates"),
     ("hold_buffers", "Hold buffers"),
     ("port_buffers", "Port buffers"),
     ("other_logic", "Other logic"),
@@ -71,7 +74,7 @@ def classify(name, cell, memories):
     if SPARE_NAME.match(name):
         return "spares"
     if base.startswith("ICG"):
-        return "clock_gates"
+        return "memory_gates" if MEMORY_GATE_NAME.search(name) else "clock_gates"
     if base.startswith(REGISTER_MASTERS):
         return "lane_registers" if LANE_REGISTER.match(name) else "other_registers"
 
@@ -127,6 +130,7 @@ def read_table(table_path, memories):
     unknown = {}
     names = set()
     memory_counts = {}
+    memory_mw = {}
     fill_with_power = []
     with table_path.open(newline="") as stream:
         reader = csv.reader(stream, delimiter="\t")
@@ -170,6 +174,7 @@ def read_table(table_path, memories):
                 continue
             if key == "memories":
                 memory_counts[cell] = memory_counts.get(cell, 0) + 1
+                memory_mw[cell] = memory_mw.get(cell, 0.0) + total * 1e3
             if key == "fill" and (internal or switching or leakage or total):
                 fill_with_power.append(f"{name} ({cell}) {total * 1e3:.6f} mW")
             classes[key][0] += 1
@@ -188,7 +193,7 @@ def read_table(table_path, memories):
     if problems or unknown or fill_with_power:
         sys.exit(1)
     print(f"power_classes: {len(names)} instances in {sum(1 for entry in classes.values() if entry[0])} classes")
-    return classes, memory_counts
+    return classes, memory_counts, memory_mw
 
 
 def read_report(report_path):
@@ -232,7 +237,7 @@ def main():
     macro_mw = read_macro_mw(arguments.config)
     print(f"power_classes: power.macro_mw of {arguments.config}: "
           + ", ".join(f"{cell} {value} mW" for cell, value in sorted(macro_mw.items())))
-    classes, memory_counts = read_table(table_path, set(macro_mw))
+    classes, memory_counts, memory_mw = read_table(table_path, set(macro_mw))
     figures = read_report(report_path)
     addition = sum(count * macro_mw[cell] for cell, count in memory_counts.items())
 
@@ -243,15 +248,20 @@ def main():
     cells_mw = table_mw - memories_mw
     rows = [(label, *classes[key]) for key, label in CLASSES]
     rows.append(("Standard cells", cells_count, cells_mw))
+    for cell in sorted(memory_counts):
+        rows.append((f"{MEMORY_LABELS.get(cell, cell)}, Liberty", memory_counts[cell], memory_mw[cell]))
     rows.append(("Memories, Liberty", memories_count, memories_mw))
     rows.append(("Instance table", cells_count + memories_count, table_mw))
+    for cell in sorted(memory_counts):
+        rows.append((f"{MEMORY_LABELS.get(cell, cell)}, power.macro_mw", memory_counts[cell],
+                     memory_counts[cell] * macro_mw[cell]))
     rows.append(("Memories, power.macro_mw", memories_count, addition))
     rows.append(("Total", cells_count + memories_count, table_mw + addition))
     rows.append(("Report, power_mw", None, figures["power_mw"]))
     print()
     print(f"{'class':36s} {'cells':>8s} {'mW':>9s}")
     for label, count, mw in rows:
-        if label in ("Standard cells", "Instance table", "Total"):
+        if label in ("Standard cells", "Instance table", "Total") or label == rows[len(CLASSES) + 1][0]:
             print("-" * 55)
         count_text = f"{count:8d}" if count is not None else " " * 8
         print(f"{label:36s} {count_text} {mw:9.3f}")
@@ -262,7 +272,7 @@ def main():
     # Show the timer's own groups beside the classes
     # The timer groups a cell by its clock network and Liberty type, not by
     # name, so these lines are for comparison and are not checked.
-    clock_mw = classes["clock_buffers"][1] + classes["clock_gates"][1]
+    clock_mw = classes["clock_buffers"][1] + classes["clock_gates"][1] + classes["memory_gates"][1]
     register_mw = classes["lane_registers"][1] + classes["other_registers"][1]
     logic_mw = classes["hold_buffers"][1] + classes["port_buffers"][1] + classes["other_logic"][1]
     print(f"power_classes: report's clock power {figures['clock_power_mw']:.3f} mW, clock classes {clock_mw:.3f} mW")
