@@ -17,7 +17,7 @@ set_wire_rc -clock -layer M5
 # Allow SLVT clock buffers
 # The rest of the design may take SLVT only in timing repair, but every clock
 # buffer is SLVT, which keeps the insertion delay under its limit.
-unset_dont_use [get_lib_cells [concat $clock_buffers $trunk_buffer $lane_leaf_buffers $spine_buffer $memory_buffers $pad_buffers $gate_master]]
+unset_dont_use [get_lib_cells [concat $clock_buffers $trunk_buffer $lane_leaf_buffers $spine_buffer $memory_gate_masters $pad_buffers $gate_master]]
 
 # Record the rows and the fixed cells
 set row_orientations [dict create]
@@ -122,18 +122,25 @@ foreach port [$block getBTerms] {
 }
 puts "cts: $port_buffers ports buffered"
 
-# Free the memories' clock pins
-# The memories join the register tree once it is built, since a tree of their
-# own would clock them far from their registers.
+# Free the memories' clock gates
+# Each memory's clock passes its own gate beside the memory. The gates join
+# the register tree once it is built, since a tree of their own would clock
+# the memories far from their registers.
 set memory_pins {}
+set memory_gates {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] isBlock]} {
     set pin [$inst findITerm clk]
+    set gate [[[$pin getNet] getFirstOutput] getInst]
+    if {![string match ICG* [[$gate getMaster] getName]]} {
+      error "cts: [$inst getName] is clocked by [$gate getName], not by a clock gate"
+    }
     lappend memory_pins $pin
-    $pin disconnect
+    lappend memory_gates $gate
+    [$gate findITerm CLK] disconnect
   }
 }
-puts "cts: [llength $memory_pins] memory clock pins freed"
+puts "cts: [llength $memory_gates] memory clock gates freed"
 
 # Find the centre of each clock's sinks
 # Sinks behind the clock gates count, and so do the freed memories.
@@ -349,7 +356,7 @@ puts "cts: $kept_registers lane registers kept as synthesized"
 # tree.
 set gates 0
 foreach inst [$block getInsts] {
-  if {![string match ICG* [[$inst getMaster] getName]]} {
+  if {![string match ICG* [[$inst getMaster] getName]] || $inst in $memory_gates} {
     continue
   }
   set xs {}
@@ -366,6 +373,24 @@ foreach inst [$block getInsts] {
   incr gates
 }
 puts "cts: $gates clock gates made $gate_master and moved to their registers"
+
+# Move each memory's gate beside the memory's clock pin
+# The pin sits on the macro's edge, so the gate goes just outside the halo at
+# the pin's height, where detailed placement finds it a site.
+foreach gate $memory_gates pin $memory_pins {
+  $gate swapMaster [[ord::get_db] findMaster $gate_master]
+  lassign [$pin getAvgXY] found pin_x pin_y
+  set macro_box [[$pin getInst] getBBox]
+  set width [[$gate getMaster] getWidth]
+  set gap [dbu $macro_halo]
+  if {$pin_x - [$macro_box xMin] < [$macro_box xMax] - $pin_x} {
+    set x [expr {[$macro_box xMin] - $gap - $width}]
+  } else {
+    set x [expr {[$macro_box xMax] + $gap}]
+  }
+  $gate setLocation $x [expr {$pin_y - [dbu $row_height]}]
+}
+puts "cts: [llength $memory_gates] memory clock gates moved beside their memories"
 
 # Legalize the new cells
 detailed_placement
@@ -454,12 +479,13 @@ proc tree_nets {root} {
   return $found
 }
 
-# Hang the memories on the register tree
-# A memory's clock pin loads as much as fifty registers, so each memory gets
-# a buffer of its own on a net of the register tree. The net is the nearest
-# one that reaches it memory_lead_window ps ahead of the clock's mean arrival
-# at the slow corner, and the buffer's size is the one that brings the memory
-# nearest to the mean.
+# Hang the memory gates on the register tree
+# A memory's clock pin loads as much as fifty registers, and its gate drives
+# nothing else. Each gate hangs on the nearest net of the register tree that
+# reaches it memory_lead_window ps ahead of the clock's mean arrival at the
+# slow corner, about one gate delay, and takes the size that brings the
+# memory nearest to the mean of those that keep the memory's clock edge within
+# memory_slew_limit at the slow corner.
 set core_mean [mean [dict values [clock_arrivals clk_core slow]]]
 lassign $memory_lead_window lead_low lead_high
 set candidates {}
@@ -477,15 +503,15 @@ foreach entry [tree_nets $core_root] {
   }
 }
 puts [format "cts: %d tree nets %g to %g ps ahead of the core mean of %.1f ps" [llength $candidates] $lead_low $lead_high $core_mean]
-set memory_count 0
-foreach pin $memory_pins {
+foreach gate $memory_gates pin $memory_pins {
   set inst [$pin getInst]
-  lassign [$pin getAvgXY] found pin_x pin_y
+  set gate_clock [$gate findITerm CLK]
+  lassign [$gate_clock getAvgXY] found gate_x gate_y
   set best ""
   foreach candidate $candidates {
     lassign $candidate net arrival places
     foreach place $places {
-      set distance [expr {abs([lindex $place 0] - $pin_x) + abs([lindex $place 1] - $pin_y)}]
+      set distance [expr {abs([lindex $place 0] - $gate_x) + abs([lindex $place 1] - $gate_y)}]
       if {$best eq "" || $distance < [lindex $best 2]} {
         set best [list $net $arrival $distance]
       }
@@ -495,30 +521,35 @@ foreach pin $memory_pins {
     error "cts: no tree net near the mean for [$inst getName]"
   }
   lassign $best net arrival distance
-  $pin connect [$block findNet $net]
+  $gate_clock connect [$block findNet $net]
+
+  # Size the gate
   set memory_pin [sta::find_pin "[$inst getName]/clk"]
-  set leaf [buffer_pins [lindex $memory_buffers 0] [list $memory_pin] [microns $pin_x] [microns $pin_y] memory_leaf_$memory_count]
-  incr memory_count
   set choices {}
-  foreach master $memory_buffers {
-    $leaf swapMaster [[ord::get_db] findMaster $master]
+  foreach master $memory_gate_masters {
+    $gate swapMaster [[ord::get_db] findMaster $master]
     estimate_parasitics -placement
-    lappend choices [list [expr {abs([clock_arrival $memory_pin clk_core slow] - $core_mean)}] $master]
+    if {[get_property $memory_pin slew_max] <= $memory_slew_limit} {
+      lappend choices [list [expr {abs([clock_arrival $memory_pin clk_core slow] - $core_mean)}] $master]
+    }
+  }
+  if {![llength $choices]} {
+    error "cts: no gate clocks [$inst getName] within $memory_slew_limit ps of slew"
   }
   lassign [lindex [lsort -real -index 0 $choices] 0] offset master
-  $leaf swapMaster [[ord::get_db] findMaster $master]
+  $gate swapMaster [[ord::get_db] findMaster $master]
   estimate_parasitics -placement
-  puts [format "cts: %s clock by a %s from %s, %.1f um away, %.1f ps from the mean" \
-    [$inst getName] $master $net [microns $distance] $offset]
+  puts [format "cts: %s clock by a %s from %s, %.1f ps ahead of the mean, %.1f um away, %.1f ps from the mean, slew %.1f ps" \
+    [$inst getName] $master $net [expr {$core_mean - $arrival}] [microns $distance] $offset [get_property $memory_pin slew_max]]
 }
 
 # Even out the tree around the memories
 # The memories' buffers slow the nets that they hang on. Where the tool has a
 # repair of a standing tree, it evens the tree out again; the scripted cells
 # stay as they are.
-set scripted {}
+set scripted [lmap gate $memory_gates { $gate getName }]
 foreach inst [$block getInsts] {
-  if {[regexp {^(lane_leaf_|lane_spine_|memory_leaf_|clk_core_trunk_|clk_reg_trunk_)} [$inst getName]]} {
+  if {[regexp {^(lane_leaf_|lane_spine_|clk_core_trunk_|clk_reg_trunk_)} [$inst getName]]} {
     lappend scripted [$inst getName]
   }
 }

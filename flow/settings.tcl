@@ -203,12 +203,16 @@ set lane_leaf_buffers {BUFx12f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx16f_ASAP7_75t
 set spine_buffer BUFx12f_ASAP7_75t_SL
 set spine_fanouts {2 2 2 3}
 
-# Memory leaves
-# Each memory's own leaf buffer hangs on a tree net that leads the clock's
-# mean by 15 to 60 ps, about one buffer, and takes the size from this list
-# that comes nearest to the mean.
-set memory_lead_window {15 60}
-set memory_buffers {BUFx8_ASAP7_75t_SL BUFx4_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL}
+# Memory clock gates
+# Each memory's own clock gate hangs on the nearest tree net that leads the
+# clock's mean by 45 to 90 ps, about one gate with the memory's 25 fF behind
+# it, and takes the size that comes nearest to the mean. The two smaller gates
+# give the memory's 25 fF an edge of 60 to 93 ps at TT, past the 60 ps that
+# sign-off allows a clock pin, so they are left out, and no size is taken
+# whose edge at the slow corner is over memory_slew_limit.
+set memory_lead_window {45 90}
+set memory_gate_masters {ICGx5_ASAP7_75t_SL ICGx4_ASAP7_75t_SL}
+set memory_slew_limit 80
 
 # Register clock padding
 # The padding steps in BUFx24 stages, whose delay scales between the corners
