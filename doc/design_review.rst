@@ -378,7 +378,7 @@ share (5.8%) worked out. It ran no flow and no sign-off.
      - Fix
      - Resolution
      - Covered by
-   * - S1
+   * - H1
      - Splitting the plane-write output register's gate into eight gates of 32 bits did not
        help: after the split the gate of bits 0 to 31 missed by 58.0 ps at the clock tree stage,
        against 56.1 ps for the single gate, and its clock still arrived 147 ps ahead of the
@@ -393,7 +393,7 @@ share (5.8%) worked out. It ran no flow and no sign-off.
        leave their gates.
      - Setup of the gate enables and the output register at every stage report, and
        ``sfs_1500`` sign-off timing at SS
-   * - S2
+   * - H2
      - The coefficient input budget counted 15 ps of OCV and left out the hold padding. The
        OCV applies to both clock paths with no common part (about 31 ps at SS), and hold at FF
        asks about 59 ps of minimum delay, which costs about 96 ps at SS in delay cells. One
@@ -403,14 +403,14 @@ share (5.8%) worked out. It ran no flow and no sign-off.
        at both corners.
      - Specification corrected. The release's timing judges the paths.
      - Setup at SS and hold at FF on ``s_coef_*`` in the ``sfs_1500`` and ``sfs`` sign-offs
-   * - S3
+   * - H3
      - The plan said that the layout reaches 1.5 GHz before any run of it had met both corners
        (one finished at +27.2 ps setup and -4.2 ps hold, another at -45.0 ps and +2.2 ps).
      - minor
      - The section says that its figures are those of the release record.
      - Specification corrected.
      - The release record
-   * - S4
+   * - H4
      - The power estimate gave the 1.9 mW of leakage to the standard cells, where release 1.3's
        power table puts 1.8 mW of it on the 14 macros.
      - minor
@@ -418,10 +418,47 @@ share (5.8%) worked out. It ran no flow and no sign-off.
        all, and the rest of the goal pays for load and size, not leakage.
      - Specification corrected.
      - ``sfs_1500`` sign-off power on the workload
-   * - S5
+   * - H5
      - The register clock's period was given as 1,481.5 and 1,481.4 ps, and 1,333.2 and
        1,333.3 ps, in different places.
      - minor
      - One rule: ``clk_reg`` is timed at exactly twice the core period.
      - Specification corrected.
      - None needed (document only)
+
+The memory clock gates of release 1.5, one per memory on its own chip enable, changed the clock
+plan and had a review of the same kind. It read the requirements, the plan, the specification,
+the RTL change and the clock tree script, and worked each case from Liberty tables: each gate's
+enable path at both grades, hold at the memory inputs at FF, the read data into the plane read
+registers and the coefficient bypass, a read and a packer write on one plane macro, scan shift,
+reset, skew, and the power estimate from each memory's access duty. It found no fault in the
+enable paths (at least +130 ps at 1.5 GHz at SS), the read data (at least +220 ps), the
+read-write collision, shift or reset, and recomputed the power estimate at 90.0 mW and 99.8 mW.
+
+.. list-table:: Findings on the memory clocks
+   :header-rows: 1
+   :widths: 5 35 8 27 25
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - C1
+     - The clock tree stage chose each memory's gate from ICGx2 to ICGx5 by arrival alone. A
+       tree net that leads the mean by 70 ps picks ICGx2, whose edge into the memory's 25 fF is
+       87 to 93 ps at TT, and ICGx3 gives 60 to 64 ps, both past the 60 ps that sign-off allows
+       a clock pin.
+     - serious
+     - Only ICGx4 and ICGx5 are offered, and a size is taken only where the memory's clock
+       edge is at most 80 ps at SS. The stage stops when no size qualifies.
+     - The clock tree stage's line per memory (size, offset from the mean, slew), and the
+       clock slew in the sign-off of both grades
+   * - C2
+     - The plan says that the memory inputs see their clock one gate later than before. The
+       gate takes the place of release 1.4's memory leaf buffer and is sized to bring the
+       memory to the clock's mean at SS, so no stage is added. At FF the gate scales faster
+       than the tree and lands a few ps early, so hold at the memory inputs is no harder.
+     - minor
+     - The specification states where the memory clock lands.
+     - Hold at FF into the memory pins in the routed stage reports and sign-off

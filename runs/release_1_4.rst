@@ -31,19 +31,20 @@ The review
 
 The grade's plan in the specification (section Speed grades) was reviewed from the requirements,
 the plan's figures and the first stage reports at 1.5 GHz, with release 1.3's sign-off as
-evidence, before the grade was closed. Its rows are S1 to S5 of ``doc/design_review.rst``.
+evidence, before the grade was closed. Its rows are H1 to H5 of the design review (Findings on
+the 1.5 GHz speed grade).
 
 ==== ======== ============================================================ ==============================
 ID   Severity Failing case                                                 Resolution
 ==== ======== ============================================================ ==============================
-S1   serious  the plane-write output gate split by bits still missed by    output registers held in the
+H1   serious  the plane-write output gate split by bits still missed by    output registers held in the
               58.0 ps, its bits standing up to 100 um apart                east strip, port gates on the
                                                                            registered ready
-S2   serious  the coefficient input budget left out the OCV of the         budget restated, port
+H2   serious  the coefficient input budget left out the OCV of the         budget restated, port
               reference clock and the hold padding                         registers held at the mean
-S3   minor    the plan claimed closure before a run met both corners       figures taken from this record
-S4   minor    the power split put the memories' leakage on the cells       specification corrected
-S5   minor    two periods given for the register clock                     one rule: twice the core period
+H3   minor    the plan claimed closure before a run met both corners       figures taken from this record
+H4   minor    the power split put the memories' leakage on the cells       specification corrected
+H5   minor    two periods given for the register clock                     one rule: twice the core period
 ==== ======== ============================================================ ==============================
 
 Closure
