@@ -14,8 +14,8 @@ measured figure is collected in the last section, `Figures of the release run`_.
 Speed grades
 ============
 
-Release 1.4 is one layout signed off twice: against the 1.35 GHz limits as ``sfs`` and against
-the 1.5 GHz limits as ``sfs_1500``. The die, the abstract's pins and the netlist are the same
+Release 1.5, like release 1.4, is one layout signed off twice: against the 1.35 GHz limits as
+``sfs`` and against the 1.5 GHz limits as ``sfs_1500``. The die, the abstract's pins and the netlist are the same
 for both, so a top can take either grade, or change grade later, without a floorplan change.
 What differs between the grades is what the top applies:
 
@@ -41,9 +41,9 @@ What differs between the grades is what the top applies:
    * - Delays outside the block
      - 300 ps pixels, 380 ps coefficients, 330 ps plane writes, 740 ps AXI4-Lite
      - the same delays, so less time is left inside
-   * - Power on the workload at TT
-     - see `Power`_
-     - see `Power`_, at most 145 mW
+   * - Power on the workload at TT, release 1.5
+     - 82.2 mW (estimate, `Power`_), at most 95 mW
+     - 91.1 mW (estimate, `Power`_), at most 105 mW
 
 One pair of Liberty models serves both grades. A model holds the block's arcs (clock to output,
 setup and hold at each port, and the minimum periods), which do not depend on the period that
@@ -501,10 +501,10 @@ grid), and the IR drop analysis takes each memory at its row of the table plus t
 addition. The command's power check notes that the memories' power is only what Liberty and
 ``power.macro_mw`` state, so the power figure and the IR drop are estimates.
 
-The memories therefore appear in both parts. The kit's memory Liberty is a typical-only model
-whose power does not depend on reads or writes. It charges 1.345 pJ at each edge of the clock
-pin and gives 128.9 uW of leakage, the same for both sizes, so every memory shows about 3.78 mW
-at the workload's 1.35 GHz, of which 3.63 mW is on the clock pin. The addition is a fixed
+The memories therefore appear in both parts. The kit's memory Liberty is a typical-only model whose
+power does not depend on reads or writes. It charges 1.345 pJ at each edge of the clock pin and
+gives 128.9 uW of leakage, the same for both sizes, so a memory clocked at every edge shows about
+3.78 mW at the workload's 1.35 GHz, of which 3.63 mW is on the clock pin. The addition is a fixed
 figure per macro that comes on top of it and does not replace it. The report's macro power
 (``macro_power_mw``, 89.0 mW in release 1.0) is the sum of the two, 53.0 mW of Liberty power and
 36.0 mW of ``power.macro_mw`` for the 14 memories.
@@ -514,11 +514,12 @@ sums against the sign-off report. Run it from the project root on a sign-off run
 folder (``make power-classes GRADE=sfs_1500``, or ``GRADE=sfs``). It reads
 ``power.macro_mw`` from the grade's configuration and its includes, and ``report.json`` beside
 the power folder. Each grade's power is taken with the bench running at that grade's clocks, so
-every dynamic part of the 1.5 GHz figure is 1.5 / 1.35 times the 1.35 GHz one; release 1.4
-used 142.7 mW and 128.7 mW, of which the standard cells took 44.0 mW and 39.7 mW
-(``runs/release_1_4.rst`` gives every class). A class is chosen by the cell's master first, and a buffer by the name that the
-flow gives it when the flow adds it. A cell that no rule takes fails the script, so a new kind
-of cell or a new macro must get its rule before the figures can be read.
+every dynamic part of the 1.5 GHz figure is 1.5 / 1.35 times the 1.35 GHz one; release 1.5
+uses 91.1 mW and 82.2 mW, of which the standard cells take 43.4 mW and 39.0 mW
+(``runs/release_1_5.rst`` gives every class against release 1.4). A class is chosen by the
+cell's master first, and a buffer by the name that the flow gives it when the flow adds it. A
+cell that no rule takes fails the script, so a new kind of cell or a new macro must get its rule
+before the figures can be read.
 
 .. list-table::
    :header-rows: 1
@@ -527,7 +528,8 @@ of cell or a new macro must get its rule before the figures can be read.
    * - Class
      - Rule
    * - Memories
-     - Masters listed under ``power.macro_mw``.
+     - Masters listed under ``power.macro_mw``, given per master (plane macros and coefficient
+       banks) and as a whole, Liberty and ``power.macro_mw`` apart.
    * - Lane registers
      - Flip-flops (``SDF*``, ``DFF*``, ``ASYNC_DFF*``) and latches (``DLL*``, ``DHL*``) under
        ``u_lanes.g_lane[*].u_lane``.
@@ -538,9 +540,11 @@ of cell or a new macro must get its rule before the figures can be read.
      - Buffers and inverters named ``clkbuf_*`` by the tree builder, the trunks
        ``clk_core_trunk_*`` and ``clk_reg_trunk_*`` and their clones, the padding
        ``clk_reg_pad_*``, and the scripted ``lane_leaf_*``, ``lane_spine_*`` and
-       ``memory_leaf_*``.
+       ``memory_leaf_*`` of the releases up to 1.4.
    * - Clock gates
-     - Every ``ICG*``, wherever it stands in the hierarchy.
+     - Every other ``ICG*``, wherever it stands in the hierarchy.
+   * - Memory clock gates
+     - The ``ICG*`` of each memory wrapper (``*.u_sram.u_clock_gate.u_icg``), from release 1.5.
    * - Hold buffers
      - Buffers named ``hold*`` by the hold repair.
    * - Port buffers
@@ -688,6 +692,43 @@ equal those of the run that recorded its figures. In release 1.2 (``runs/release
 (``runs/release_1_3.rst``) every class equals its 1.2 figure to 0.01 mW but the spare cells,
 whose 27 used cells draw 0.005 mW, and the sign-off figure is 126.44 mW.
 
+Memory clock gates
+------------------
+
+From release 1.5 every memory takes its clock through its own clock gate, which opens in the
+cycles in which the memory's chip enable is high, in reset and in shift (specification, section
+Memory clocks). The memory model charges its clock pin at every edge, so the gates take most of
+the memories' Liberty power out of the figure, while ``power.macro_mw`` stays as it is. The
+figures below are sign-off's, from the release run of version 1.5 (``runs/release_1_5.rst``).
+
+.. list-table:: Power on the workload at TT, mW
+   :header-rows: 1
+   :widths: 28 18 18 18 18
+
+   * - Grade
+     - Release 1.4
+     - Release 1.5
+     - of which memories, Liberty
+     - Goal
+   * - 1.35 GHz (``sfs``)
+     - 128.67
+     - 82.16
+     - 7.12 (53.02 in 1.4)
+     - at most 95
+   * - 1.5 GHz (``sfs_1500``)
+     - 142.75
+     - 91.07
+     - 7.71 (58.70 in 1.4)
+     - at most 105
+
+On the workload a plane macro takes 7.48% of the core's clock edges, coefficient banks 1 to 3
+about 20.1% and bank 0 0.5%, since most calibration words pass the bypass register. A workload
+whose DMA runs ahead of the pixels sends more words through the banks, which then take up to
+about 63% of the edges (the specification's estimate of 90.0 mW and 99.8 mW covers that case).
+A compiled memory gates its own clock when it is deselected, so on silicon the memories take
+less power than the model gave them without the gates, and the gates save less than the figures
+show.
+
 Scan
 ====
 
@@ -752,7 +793,7 @@ fewer cells at the input port registers. This was not run.
 Spare cells and metal-only fixes
 ================================
 
-The layout holds 1,635 spare cells in 111 groups of 13 and 24 lane groups of 8, placed as the
+The layout holds 1,674 spare cells in 114 groups of 13 and 24 lane groups of 8, placed as the
 specification's section Spare cells describes. Every spare input is on its group's tie-low net,
 so the spares draw only leakage (under 1 uW at TT). A functional fix can be made in the metal
 layers alone: write a patch that takes spares and rewires them, and apply it to the routed base
@@ -801,19 +842,19 @@ of the port net that a Liberty pin cannot carry; the timing record of the models
 ``m_pln_tdata[107]``, to the view session, which now keeps the block's slews. Its self-test sees it fail on four
 damaged models.
 
-Release 1.4
+Release 1.5
 ===========
 
-Release 1.4 is a new layout of release 1.3's function, closed at 1.5 GHz and signed off at both
-grades (`Speed grades`_). Software sees no change: the register map, the ID (0x53460218) and
-FRAME bit 31 ``dither_static`` are release 1.3's.
+Release 1.5 is a new layout of release 1.4's function in which every memory takes its clock
+through a gate of its own (`Memory clock gates`_), signed off at both grades (`Speed grades`_).
+Software sees no change: the register map and the ID (0x53460218) are release 1.4's.
 
 .. list-table::
    :header-rows: 1
    :widths: 30 70
 
    * - Item
-     - Release 1.4 against release 1.3
+     - Release 1.5 against release 1.4
    * - Die, pins and layers
      - Unchanged. Every pin's name, layer, shape and place equals release 1.3's, which ``make
        check-pins`` compares in the release run. The abstract's obstructions differ, since the
@@ -821,11 +862,12 @@ FRAME bit 31 ``dither_static`` are release 1.3's.
    * - Timing models, netlist, parasitics, GDS and DEF
      - New, written from the new layout. One pair of models serves both grades.
    * - Constraints
-     - ``sfs_func.sdc`` for 1.35 GHz, ``sfs_1500_func.sdc`` for 1.5 GHz, ``sfs_shift.sdc`` for
-       both.
+     - Unchanged: ``sfs_func.sdc`` for 1.35 GHz, ``sfs_1500_func.sdc`` for 1.5 GHz,
+       ``sfs_shift.sdc`` for both.
    * - Port behaviour
-     - Unchanged at the ports. Inside, the stream port registers now take a clock edge in every
-       ready cycle, and a beat that is not valid may load and is then dropped.
+     - Unchanged.
+   * - Power on the workload at TT
+     - 82.2 mW at 1.35 GHz and 91.1 mW at 1.5 GHz, against 128.7 mW and 142.7 mW.
    * - Scan chains
      - New, 16 chains of 1,184 and 1,185 flops. Take the lengths from the release's
        ``scan_chains.txt``.
@@ -833,8 +875,8 @@ FRAME bit 31 ``dither_static`` are release 1.3's.
 Figures of the release run
 ==========================
 
-Every figure below comes from the release run of version 1.4 (``runs/release_1_4.rst``), a
-clean build of commit 6edbdc2 that gave SIGNOFF PASS under the release bars for ``sfs`` and for
+Every figure below comes from the release run of version 1.5 (``runs/release_1_5.rst``), a
+clean build of commit 2cb05e9 that gave SIGNOFF PASS under the release bars for ``sfs`` and for
 ``sfs_1500`` on one layout. The source column names the report of that build that the figure was
 read from. The finish stage times the layout at 1.5 GHz, and its clock figures hold at both
 grades, since the clocks' periods do not move the tree. Figures marked as estimates rest on the
@@ -854,30 +896,30 @@ typical-only memory views.
    * - ``clk_core``
      - SS
      - 18,848
-     - 276.4 to 331.6 ps
-     - 299.3 ps
-     - 55.3 ps
+     - 286.0 to 334.8 ps
+     - 307.1 ps
+     - 48.8 ps
      - finish stage log
    * - ``clk_core``
      - FF
      - 18,848
-     - 189.2 to 233.3 ps
-     - 206.5 ps
-     - 44.1 ps
+     - 192.1 to 236.0 ps
+     - 209.4 ps
+     - 43.9 ps
      - finish stage log
    * - ``clk_reg``
      - SS
      - 118
-     - 301.9 to 304.4 ps
-     - 303.8 ps
-     - 2.6 ps
+     - 302.7 to 305.4 ps
+     - 304.7 ps
+     - 2.8 ps
      - finish stage log
    * - ``clk_reg``
      - FF
      - 118
-     - 207.6 to 209.4 ps
-     - 208.9 ps
-     - 1.7 ps
+     - 206.7 to 208.2 ps
+     - 207.5 ps
+     - 1.5 ps
      - finish stage log
 
 .. list-table:: Other figures
@@ -888,44 +930,44 @@ typical-only memory views.
      - Value
      - Source
    * - ``clk_reg`` mean against the 74 ``clk_core`` registers beside the register file
-     - +7.4 ps at SS (303.8 against 296.4 ps), +6.4 ps at FF (208.9 against 202.5 ps), window
+     - +0.2 ps at SS (304.7 against 304.5 ps), +4.1 ps at FF (207.5 against 203.4 ps), window
        10 ps
      - finish stage log
    * - ``clk_core`` port registers (1,313), farthest from the mean
-     - +8.3 ps at SS, +8.1 ps at FF, window 20 ps
+     - +13.4 ps at SS, +13.7 ps at FF, window 20 ps
      - finish stage log
    * - Port registers from the mean, sign-off, functional mode
-     - 8.2 ps at SS and 8.1 ps at FF on ``clk_core`` (at most 33.3 ps at 1.5 GHz, 37.0 ps at
-       1.35 GHz), 1.7 ps at SS on ``clk_reg``
+     - 13.4 ps at SS and 13.7 ps at FF on ``clk_core`` (at most 33.3 ps at 1.5 GHz, 37.0 ps at
+       1.35 GHz), 0.8 ps at SS on ``clk_reg``
      - sign-off report, clocks
    * - Reference register of the port budgets, ``clk_core``, early to late arrival
-     - 276.5 to 322.1 ps at SS (mean of the registers 299.3 ps), 191.6 to 221.5 ps at FF (mean
-       206.5 ps)
+     - 283.2 to 331.0 ps at SS (mean of the registers 307.1 ps), 194.5 to 224.2 ps at FF (mean
+       209.4 ps)
      - check-top flat session
    * - Reference register of the port budgets, ``clk_reg``, early to late arrival
-     - 283.9 to 323.7 ps at SS (mean 303.8 ps), 195.8 to 222.0 ps at FF (mean 208.9 ps)
+     - 284.6 to 324.8 ps at SS (mean 304.7 ps), 194.5 to 220.5 ps at FF (mean 207.5 ps)
      - check-top flat session
    * - Least boundary slack at a top through the models
-     - at 1.5 GHz 11.9 ps setup (``m_pln_tready``, SS), at 1.35 GHz 86.0 ps, and 3.8 ps hold
+     - at 1.5 GHz 14.8 ps setup (``m_pln_tready``, SS), at 1.35 GHz 88.9 ps, and 6.2 ps hold
        (coefficient inputs, FF) at both; the block's own figures less its clock reconvergence
        credit at the outputs
      - check-top log of each grade
    * - Clock slew, worst pin at TT
-     - 39.0 ps (at most 60 ps)
+     - 39.3 ps (at most 60 ps)
      - sign-off report, clocks
    * - Worst setup slack, SS, functional mode
-     - +11.0 ps at 1.5 GHz and +85.1 ps at 1.35 GHz, from ``m_pln_tready`` to the plane-write
+     - +17.3 ps at 1.5 GHz and +91.4 ps at 1.35 GHz, from ``m_pln_tready`` to the plane-write
        output register's clock gate
      - sign-off report, slack
    * - Worst hold slack, FF, both modes
-     - +4.8 ps, ``s_coef_tdata[15]`` into its port register
+     - +5.7 ps, the scan hop into the coefficient port register ``port_data[101]``
      - sign-off report, slack
    * - Static IR drop, VDD and VSS
-     - 2.01% and 2.01% (14.1 mV of 0.7 V) at 1.5 GHz, 1.81% and 1.81% (12.7 mV) at
-       1.35 GHz, estimate
+     - 1.49% and 1.87% (10.4 and 13.1 mV of 0.7 V) at 1.5 GHz, 1.34% and 1.69% (9.4 and
+       11.8 mV) at 1.35 GHz, estimate
      - sign-off report, ir
    * - Power on the workload, TT
-     - 142.7 mW at 1.5 GHz, 128.7 mW at 1.35 GHz, estimate
+     - 91.1 mW at 1.5 GHz, 82.2 mW at 1.35 GHz, estimate
      - sign-off report, power
    * - Cycles per row, sink at one beat in two cycles
      - 2,289 (goal at most 2,500)
@@ -934,9 +976,9 @@ typical-only memory views.
      - 16 chains, 14 of 1,184 and 2 of 1,185 flops (18,946), 2 lockup latches
      - stitch stage's chain list
    * - Hold buffers in ``final.v``
-     - 7,895 of 75,504 placed cells (3,598 BUFx2 RVT, 1 BUFx2 LVT, 230 BUFx4, 621 HB1xp67,
-       2,132 HB2xp67, 812 HB3xp67 and 501 HB4xp67)
+     - 7,473 of 75,251 placed cells (3,323 BUFx2 RVT, 114 BUFx4, 891 HB1xp67, 2,066 HB2xp67,
+       965 HB3xp67 and 114 HB4xp67)
      - ``make hold-classes``
    * - Cells
-     - 58,715 synthesized, 75,504 placed, of which 1,609 are spares
+     - 58,807 synthesized, 75,251 placed, of which 1,674 are spares
      - sign-off report, figures

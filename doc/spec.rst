@@ -352,6 +352,201 @@ held while ``ce_in`` is low). No path uses read data from a cycle without a read
 consumer of ``rd_out`` registers it only in the cycle after a read, in a register right beside
 the macro.
 
+Memory clocks
+-------------
+
+Every memory takes its clock through a clock gate of its own, ``u_clock_gate`` in its wrapper
+(``sfs_sram_256x256`` or ``sfs_sram_256x128``). The gate is ``sfs_clock_gate`` around the kit's
+ICG, like every other clock gate (section Clock gates). Its enable is the memory's chip enable
+OR the core domain's ``reset``, so it opens in reset like every gate of the domain, and its test
+enable is ``scan_en``. Outside reset and shift, a memory whose chip enable is low takes no clock
+edge. It neither reads nor writes and holds ``rd_out``, as it did with an ungated clock, so the
+function, the ports, the registers and the ID (0x53460218) do not change.
+
+The layout places each gate beside its memory's clock pin, just outside the macro's halo. The
+gate's clock pin hangs on the nearest net of the register tree that leads the clock's mean
+arrival at SS by 45 to 90 ps, about one gate delay with the memory's 25 fF behind it, and the
+gate takes the size, ICGx5 or ICGx4 (SLVT), that brings the memory's clock pin nearest to the
+mean, among those that keep its clock edge within 80 ps at SS. The smaller gates are never used,
+since their edge into 25 fF is 60 to 93 ps at TT, past sign-off's 60 ps for a clock pin. The
+gate therefore takes the place of the leaf buffer that each memory had in release 1.4 and adds
+no stage. On release 1.5's layout the memory clock pins lie from 21 ps before to 18 ps after
+the clock's mean at SS, and from 17 ps before to 9 ps after it at FF. The memory clock pins stay sinks of ``clk_core``, and the insertion and skew limits count
+them with the gate in the path (section Clock tree).
+
+.. list-table:: Memory accesses on the workload
+   :header-rows: 1
+   :widths: 34 33 33
+
+   * - Item
+     - Plane macro
+     - Coefficient bank
+   * - Macro and count
+     - ``fakeram7_256x256``, 10
+     - ``fakeram_256x128``, 4
+   * - Accesses per row of 2,289 cycles
+     - about 185 (90 writes, 90 reads and the retried reads)
+     - at most about 1,440 (720 writes and 720 reads), fewer where words pass the bypass
+       register
+   * - Clock duty, plan
+     - 8.1%
+     - at most 62.9%
+   * - Chip enable high in release 1.4's workload run
+     - 7.4%
+     - 20.1% in three banks, 0.4% in the fourth
+   * - Gate open on the RTL's workload (``make memory-gate``)
+     - 1,440 of 19,405 cycles, 7.4%
+     - 3,888 to 3,900 of 19,405 cycles (20.0% to 20.1%) in banks 1 to 3, 84 (0.4%) in bank 0
+   * - Clock edges at the memory in release 1.5's sign-off run
+     - 7.48% of the core clock's
+     - 20.09% to 20.15% in banks 1 to 3, 0.50% in bank 0
+
+Most calibration words of the workload pass the bypass register, since the DMA keeps pace, and
+bank 0 is the least used of the four. On the workload the gate opens exactly in the
+cycles in which its memory is read or written: ``make memory-gate`` counts the edges at each
+macro's clock pin against its chip enable and fails on any difference.
+
+The kit's memory model charges 1.345 pJ at every edge of the clock pin, whatever ``ce_in`` is.
+Its input pins take 0.013 pJ per transition, its outputs carry no internal power, and its
+leakage is 128.9 uW. A memory clocked at every edge therefore draws 3.63 mW on its clock pin at
+1.35 GHz and 4.03 mW at 1.5 GHz, nearly all of its power. Behind the gate the clock pin draws
+that figure times the clock duty, and the rest of the memory's power does not change. Note that
+a compiled memory gates its own clock when it is deselected, so on silicon the gate saves less
+than the model shows.
+
+The plan's figures below are estimates from the typical-only memory model and from the instance
+table and workload activity of release 1.4's sign-off power run, with each class at its plan
+duty. The last table gives release 1.5's sign-off figures, which rest on the same typical-only
+model.
+
+.. list-table:: Liberty power of one memory on the workload at TT, mW (estimate)
+   :header-rows: 1
+   :widths: 32 17 17 17 17
+
+   * - Part
+     - Plane, 1.35 GHz
+     - Bank, 1.35 GHz
+     - Plane, 1.5 GHz
+     - Bank, 1.5 GHz
+   * - Clock pin at every edge
+     - 3.630
+     - 3.630
+     - 4.033
+     - 4.033
+   * - Leakage, inputs and outputs
+     - 0.160
+     - 0.149
+     - 0.163
+     - 0.151
+   * - Release 1.4
+     - 3.790
+     - 3.779
+     - 4.196
+     - 4.184
+   * - Clock pin behind the gate
+     - 0.293
+     - 2.284
+     - 0.326
+     - 2.537
+   * - Behind the gate
+     - 0.453
+     - 2.433
+     - 0.489
+     - 2.688
+
+.. list-table:: Block power on the workload at TT, mW
+   :header-rows: 1
+   :widths: 56 22 22
+
+   * - Item
+     - 1.35 GHz
+     - 1.5 GHz
+   * - Release 1.4, sign-off
+     - 128.67
+     - 142.75
+   * - of which memories, Liberty
+     - 53.02
+     - 58.70
+   * - of which memories, macro power for IR drop
+     - 36.00
+     - 40.01
+   * - Saving in the plane macros (estimate)
+     - 33.37
+     - 37.07
+   * - Saving in the coefficient banks (estimate)
+     - 5.39
+     - 5.99
+   * - The 14 memory clock gates (estimate)
+     - 0.1
+     - 0.1
+   * - Release 1.5 (estimate)
+     - 90.0
+     - 99.8
+   * - Release 1.5 at the chip enable duty of release 1.4's workload (estimate)
+     - 82.8
+     - 91.8
+   * - Goal
+     - at most 95
+     - at most 105
+
+The macro power for IR drop is a fixed figure per macro, so the gates do not change it. The
+gates are counted at 0.1 mW, for their own power (the largest clock gate of release 1.4 draws
+6.6 uW at 1.5 GHz) and for the memory clock pin that each drives at its memory's duty. The tree
+nets that clocked the memory pins at every edge in release 1.4 now drive only a gate's clock
+pin, and that saving is not counted. The estimates lie 5.0 mW under the goal at 1.35 GHz and
+5.2 mW under it at 1.5 GHz.
+
+.. list-table:: Release 1.5, sign-off power on the workload at TT, mW
+   :header-rows: 1
+   :widths: 40 15 15 15 15
+
+   * - Item
+     - 1.35 GHz
+     - 1.5 GHz
+     - 1.4, 1.35 GHz
+     - 1.4, 1.5 GHz
+   * - Plane macros, Liberty
+     - 4.31
+     - 4.65
+     - 37.90
+     - 41.96
+   * - Coefficient banks, Liberty
+     - 2.81
+     - 3.07
+     - 15.12
+     - 16.74
+   * - Memory clock gates
+     - 0.05
+     - 0.05
+     - --
+     - --
+   * - Other standard cells
+     - 38.99
+     - 43.30
+     - 39.65
+     - 44.04
+   * - Memories, ``power.macro_mw``
+     - 36.00
+     - 40.01
+     - 36.00
+     - 40.01
+   * - Block
+     - 82.16
+     - 91.07
+     - 128.67
+     - 142.75
+   * - Goal
+     - at most 95
+     - at most 105
+     - --
+     - --
+
+Each memory's Liberty power in the sign-off run is 1.345 pJ for every edge at its clock pin,
+at the rate that the netlist simulation of the workload gives that pin, and 0.13 to 0.18 mW of
+leakage and input switching. A plane macro takes 0.27 mW on its clock at 1.35 GHz (7.48% of the
+core's edges) against 3.63 mW ungated. The sign-off figures lie under the estimates because the
+coefficient banks run at 20% and not at the plan's largest duty of 63%.
+
 Issue unit
 ==========
 
@@ -795,7 +990,8 @@ Clock gates
 
 Registers that load only now and then take their clock through ``sfs_clock_gate``. Each gate
 opens while its enable is high and while its domain's ``reset`` is high, and ``scan_en`` opens
-every gate in shift.
+every gate in shift. Each memory also takes its clock through a gate of its own on its chip
+enable (section Memory clocks).
 
 The lane array has one gate, ``u_lane_gate`` in ``sfs``, in front of all of it: the lanes'
 stage registers, the threshold registers, the valid and row flags and the threshold unit. Five
@@ -1157,13 +1353,14 @@ arrival, so the tree keeps them within 20 ps. ``clk_reg`` is balanced to ``clk_c
 register file at both corners, because their paths are timed together and the two trees scale
 differently between corners. The tree is measured at the floorplan stage and after routing.
 
-As built, each clock has a trunk of SLVT buffers from its pin to the centre of its sinks, and
-every clock cell is SLVT, because LVT and RVT trees came out at 393 to 522 ps of insertion.
-Each memory hangs on the register tree through a buffer of its own one level above the leaves,
-since a memory clock pin (25 fF) on a leaf net raised that leaf's slew to 100 ps. The 39 clock
-gates are sized up and placed at the centre of their registers. ``clk_reg`` is padded with
-stacked buffers at its root, chosen for their small drift between SS and FF, and the padding is
-balanced again at global route and in the ECO. The final figures are in the project's run
+As built, each clock has a trunk of SLVT buffers from its pin to the centre of its sinks, and every
+clock cell is SLVT, because LVT and RVT trees came out at 393 to 522 ps of insertion. Each memory
+hangs on the register tree through a cell of its own one level above the leaves, since a memory
+clock pin (25 fF) on a leaf net raised that leaf's slew to 100 ps. That cell was a buffer up to
+release 1.4 and is the memory's clock gate from release 1.5 (section Memory clocks). The 39 clock
+gates of the registers are sized up and placed at the centre of their registers. ``clk_reg`` is
+padded with stacked buffers at its root, chosen for their small drift between SS and FF, and the
+padding is balanced again at global route and in the ECO. The final figures are in the project's run
 records.
 
 Power grid
@@ -1180,8 +1377,9 @@ Static IR drop is held to 3% per rail (21 mV of 0.7 V at the typical corner). Th
 so the whole budget is its own. The analysis takes the power of every instance from the
 workload's activity, the memories included at the power that their Liberty gives them, and adds
 the macro power below to each memory on top of that. The macro power is therefore not the
-memories' whole power: their Liberty power (about 3.8 mW each at 1.35 GHz) comes with it, as the
-integration notes explain (section Power).
+memories' whole power: their Liberty power comes with it, as the integration notes explain
+(section Power). That was about 3.8 mW per memory at 1.35 GHz in release 1.4, and the memory
+clock gates of release 1.5 lower it (section Memory clocks).
 
 .. list-table::
    :header-rows: 1
@@ -1277,8 +1475,8 @@ closed at 1.5 GHz, and sign-off judges it twice, once against each grade's limit
      - 3 mW and 1.5 mW
      - 3.334 mW and 1.667 mW
    * - Power on the workload at TT
-     - no limit
-     - at most 145 mW
+     - at most 95 mW
+     - at most 105 mW
    * - SLVT share
      - at most 35%
      - at most 35%
@@ -1374,8 +1572,11 @@ The layout reaches 1.5 GHz from the same floorplan, pins, tree structure and lat
 
 Release 1.4's layout reached +11.0 ps of setup at SS and +4.8 ps of hold at FF at 1.5 GHz in
 sign-off, and +85.1 ps of setup at 1.35 GHz. Its worst path is the plane-write output gate's
-enable from ``m_pln_tready``, 2.0 ps short of the 13 ps that the release aimed at, and the
-coefficient inputs follow at +18.5 ps. The release record gives the figures of both grades.
+enable from ``m_pln_tready``, 2.0 ps short of the 13 ps that the release aimed at. Release 1.5's
+layout, with the memory clock gates, reaches +17.3 ps at 1.5 GHz and +91.4 ps at 1.35 GHz on the
+same path, and +5.7 ps of hold at FF, and the coefficient inputs follow at +18.9 ps. The gate's
+clock depends on the tree that the flow builds, so the window is a figure of each layout, not a
+margin of the design. The release records give the figures of both grades.
 
 Power at 1.5 GHz
 ----------------
@@ -1387,4 +1588,6 @@ same activity takes 1.5 / 1.35 times the dynamic power: about 98.7 mW for the me
 load and size of faster cells and for port registers that now load on every ready cycle. SLVT
 leakage costs little here (about 13 nW a cell at TT, so 0.3 mW even at the 35% share). The
 static IR drop scales with the power, from 1.83% to about 2.0% against 3%. Release 1.4 used
-142.7 mW at 1.5 GHz and 128.7 mW at 1.35 GHz, with 2.01% and 1.81% of drop.
+142.7 mW at 1.5 GHz and 128.7 mW at 1.35 GHz, with 2.01% and 1.81% of drop. Release 1.5 gates
+the memory clocks, and the goals become 105 mW at 1.5 GHz and 95 mW at 1.35 GHz (section
+Memory clocks).
