@@ -12,12 +12,14 @@ in this folder gives the failing paths or report lines, the diagnosis, the fix a
 before and after.
 
 The RTL was frozen at commit ce29826, after the first full flow to GDS, with the outline fixed
-at a core of 380.16 x 190.08 um. Four changes came since. Commit 06505c0 checks ``tlast`` on
+at a core of 380.16 x 190.08 um. Five changes came since. Commit 06505c0 checks ``tlast`` on
 the beat that a mid-row frame start splits, for the failing test of ``bench_framing_wrap.rst``.
 Commit 7e1295c puts the lane array behind one clock gate, for the power that its registers
 took while they held. Commit 346c2b6 takes release 1.3's static dither change into the RTL,
 where it had been a patch. Commit efa3492 opens the stream port gates on the registered ready,
-for the setup of those gates at 1.5 GHz (``closure_1500.rst``).
+for the setup of those gates at 1.5 GHz (``closure_1500.rst``). Commit dfa6c01 gates each
+memory's clock on its own chip enable, for the power that the memory models charge at every
+clock edge (``cts_memory_gates.rst``, ``release_1_5.rst``).
 
 .. list-table::
    :header-rows: 1
@@ -475,3 +477,48 @@ for the setup of those gates at 1.5 GHz (``closure_1500.rst``).
      - 0
      - 45,990
      - 6edbdc2
+   * - Memory gates on the nearest net leading by 25 to 75 ps, memories 14 to 32 ps late (``cts_memory_gates.rst``)
+     - finish
+     - +17.8
+     - 0
+     - +4.3
+     - 0
+     - 0
+     - 46,121
+     - trial
+   * - Memory gates on the best of four nets, one sideband leaf 43 ps late, skew 62.1 ps (``cts_memory_gates.rst``)
+     - finish
+     - +3.7
+     - 0
+     - +7.4
+     - 0
+     - 0
+     - 46,029
+     - trial
+   * - Memory gates on the nearest net leading by 45 to 90 ps (``cts_memory_gates.rst``)
+     - finish
+     - +14.0
+     - 0
+     - +5.7
+     - 0
+     - 0
+     - 45,944
+     - 4a5fd34
+   * - Record of release 1.5, SIGNOFF PASS at each grade (``release_1_5.rst``)
+     - sign-off
+     - +17.3 at 1.5 GHz, +91.4 at 1.35 GHz
+     - 0
+     - +5.7
+     - 0
+     - 0
+     - 45,944
+     - 4a5fd34
+   * - Release 1.5, SIGNOFF PASS with the release bars at each grade (``release_1_5.rst``)
+     - sign-off
+     - +17.3 at 1.5 GHz, +91.4 at 1.35 GHz
+     - 0
+     - +5.7
+     - 0
+     - 0
+     - 45,944
+     - 2cb05e9

@@ -73,9 +73,9 @@ Coefficient memory data     545          578              436
 Other classes               858          912              634
 All                         7,895        9,255            7,473
 =========================== ============ ================ ================
- The message of
-commit 4a5fd34 gives the third rule's setup at the ECO stage (+16.5 ps), which the finish stage
-reads as +14.0 ps.
+
+The message of commit 4a5fd34 gives the third rule's setup at the ECO stage (+16.5 ps), which
+the finish stage reads as +14.0 ps.
 
 Slew limit
 ----------

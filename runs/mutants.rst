@@ -227,3 +227,24 @@ draw) and 26 the reset value of plane 0's word index (survivor 23 of the first d
 them touches the port gates that changed, and the arguments above hold for each, since the RTL
 behind them is unchanged. They were not planted by hand again for this release. The bench is
 locked and was not changed.
+
+Release 1.5
+-----------
+
+The memory clock gates changed the RTL that the mutants are drawn from, so both configurations
+drew a new set in the record run of release 1.5 (``make signoff SIGNOFF_ARGS=--record`` on
+commit 4a5fd34). Each caught 27 of the 30 mutants over all modules and 20 of the 20 in control
+logic. One mutant of the draw sits on a new gate, ``u_backend.g_plane[6].u_sram.u_clock_gate``
+with its enable stuck at 0, and ``test=registers,seed=7`` caught it, since plane 6 then never
+takes a clock edge. The three survivors are survivors analysed above, under new numbers::
+
+  note: survivor 1 (all): rtl/sfs_coef_fifo.sv:176: bit 0 of a constant inverted in '2'(q) < read_offset', in the logic of u_frontend.u_coef_fifo.bank_beat (Yosys's $lt, pin A, bit 0 of 2)
+  note: survivor 15 (all): rtl/sfs.sv:176: lane_cycle_in_flight[2] stuck at 1 in '|lane_cycle_in_flight', in the logic of lane_clock_enable (Yosys's $reduce_or, pin A, bit 0 of 5)
+  note: survivor 26 (all): rtl/sfs_packer.sv:67: bit 2 of a constant inverted in 'if (reset) begin', in the logic of u_backend.g_plane[0].u_packer.word_index (Yosys's $mux, pin B, bit 2 of 7)
+
+Survivor 1 is the bank compare, 15 the lane gate held open (caught by ``make lane-gate``) and 26
+the reset value of plane 0's word index. The stuck write enable of a plane macro was not drawn
+this time. A memory gate held open would survive the bench in the same way as survivor 15, which
+is why ``make memory-gate`` counts each memory's clock edges against its accesses; its selftest
+plants such a gate, and the bench passes it while the check fails it. The bench is locked and
+was not changed.
