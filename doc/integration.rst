@@ -268,8 +268,9 @@ subpixel in the same order, sets ``s_coef_tuser`` on the first beat of each fram
 pixel frame starts set ``coef_frame_error`` and end the frame. A misplaced ``tlast`` sets the
 same bit but changes nothing else.
 
-The DMA may run ahead of the pixels. The coefficient FIFO holds 256 beats and the staging
-buffer two more. Beyond that ``s_coef_tready`` stays low until the lanes read words. A DMA that
+The DMA can run up to 257 beats ahead of the pixels: 256 in the coefficient FIFO, its staging
+buffer included, and one in the port register. ``s_coef_tready`` also stays low while 16 beats
+with ``tuser`` or ``tlast`` wait, so with short rows the DMA runs fewer beats ahead. A DMA that
 only keeps pace keeps its words on the bypass path, and the row takes 960 issue cycles.
 
 Clocks
@@ -416,8 +417,9 @@ synchronizes the release itself.
 
 The resets may assert and release in any order. The handshake outputs of a domain fall as soon
 as its reset pin falls. After the pin rises they are still low at edges 1 to 5 of the domain's
-clock, so the first transfer can complete at edge 6. The interface specification, section
-Resets, gives the exact timing.
+clock. A request presented in the first cycle after the pin rises completes at edge 6 on the
+register port, and a pixel or coefficient beat presented then is taken at edge 7 if the enable
+is set. The interface specification, section Resets, gives the exact timing.
 
 A core reset alone empties the block and realigns both streams at their next frame starts,
 while the registers keep their values. A register reset alone clears the registers, so the

@@ -12,8 +12,8 @@ Ports
 =====
 
 The parameter ``LANES`` is 24. The block accepts 16 and 24 only, and the sign-off netlist uses
-24. Every output is driven from a register, and the handshake outputs and ``s_axil_rdata`` also
-pass one AND gate with their domain's synchronized reset.
+24. Every output is driven from a register, and the handshake outputs, ``s_axil_rdata`` and the
+plane-write data and sideband also pass one AND gate with their domain's synchronized reset.
 
 .. list-table::
    :header-rows: 1
@@ -598,7 +598,8 @@ CTRL (0x004)
 
 The enable is live. The core sees a change within two ``clk_core`` cycles of the edge that
 updates CTRL. After a clear, the input ports accept no beat later than the second core edge
-after that update, and no lane-cycle issues after it. Beats already accepted but not issued are
+after that update, and no lane-cycle issues after it. After a set, a port with room takes a
+waiting beat at the third core edge after that update. Beats already accepted but not issued are
 kept and resume when the enable is set again. Lane-cycles that have issued drain normally, and
 the scheduler goes on sending the rows that are ready.
 
@@ -780,10 +781,12 @@ Edges below are rising edges of the reset's own clock, counted from the pin's ch
    * - edges 1 to 5 after the pin rises
      - The handshake outputs are still low at each of these edges.
    * - edge 6 after the pin rises
-     - The earliest edge at which a transfer can complete.
+     - The earliest edge at which a register transfer can complete.
+   * - edge 7 after the pin rises
+     - The earliest edge at which a pixel or coefficient beat is taken.
 
-A request that is presented in the first cycle after the pin rises therefore completes at edge
-6 or later. The pixel and coefficient ports then accept only if the enable is set.
+A request presented in the first cycle after the pin rises completes at edge 6 on the register
+port. A pixel or coefficient beat presented then is taken at edge 7 if the enable is set.
 
 A core reset alone empties the pipeline, the input buffers, the plane buffer and the scheduler.
 Accepted beats that have not left the block are lost, and ``m_pln_tvalid`` stays low until a new

@@ -305,20 +305,21 @@ k mod 4 at word (k div 4) mod 256, so a 512-bit beat fills the same word of all 
 lane-cycle reads three groups from three banks in rotation, and no word waits in a gearbox.
 The banks hold 8,192 words (256 beats).
 
-Incoming beats wait in a two-beat staging buffer. Each bank takes its quarter of a beat in any
-cycle in which it is not read, and a beat leaves the staging buffer when all four quarters are
-written. Reads and writes share each single-port bank, so words that pass through the banks
-flow at 16 words per cycle at most, below the 24 that a lane-cycle needs.
+Incoming beats wait in a two-beat staging buffer. The banks and the staging buffer together
+hold at most 256 beats. Each bank takes its quarter of a beat in any cycle in which it is not
+read, and a beat leaves the staging buffer when all four quarters are written. Reads and
+writes share each single-port bank, so words that pass through the banks flow at 16 words per
+cycle at most, below the 24 that a lane-cycle needs.
 
 When the banks hold no older words, groups go from the staging buffer through the bypass
 register to E1. The bypass register stands in for the macro's read stage, so the latency stays
 the same. A row then takes 960 cycles whenever the DMA keeps pace. Words go through the banks
 only when the DMA runs ahead.
 
-A bank word carries no ``tuser`` or ``tlast``. A short framing queue therefore keeps the group
-index of each coefficient frame start and row end, and the issue unit compares it with the
-pixel framing. ``s_coef_tready`` falls when the staging buffer or the framing queue has no room
-for another beat.
+A bank word carries no ``tuser`` or ``tlast``. A framing queue of 16 entries, one for each beat
+with ``tuser`` or ``tlast``, therefore keeps the group index of each coefficient frame start and
+row end, and the issue unit compares it with the pixel framing. ``s_coef_tready`` falls when the
+FIFO, its staging buffer or the framing queue has no room for another beat.
 
 A bank read and a bank write in one cycle cannot both go ahead. The read goes ahead and the
 write waits in the staging buffer.
@@ -1031,10 +1032,11 @@ miss it, and the core could copy a FRAME that is half reset. The two plain flip-
 so every register of the domain enters and leaves reset at one edge. The first plain
 flip-flop samples an asynchronous assertion and the second gives it a full cycle to settle.
 
-``reset_n_async`` is used only to AND-gate the handshake outputs and ``s_axil_rdata``, so that
-they fall at once when the pin falls. Every handshake inside the block is computed from the
-gated ready and valid, so no transfer is taken while the domain is in reset. The four
-asynchronous-clear flip-flops are the only flip-flops outside the scan chains.
+``reset_n_async`` is used only to AND-gate the handshake outputs, ``s_axil_rdata`` and the
+plane-write data and sideband, so that they fall at once when the pin falls. Every handshake
+inside the block is computed from the gated ready and valid, so no transfer is taken while the
+domain is in reset. The four asynchronous-clear flip-flops are the only flip-flops outside the
+scan chains.
 
 Minimum reset length
 --------------------
